@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reading it against the requirements and working
+concrete cases through it. A second reading of the plan added cases S1 to S3. Severity is that of
+the fault before its fix. The last column names the test or run that covers each finding; the
+testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a window change the backward array needs all eight words of the next boundary slot while
+       the last step writes the finished slot, on one single-port RAM with a two-cycle read: 4 to 8
+       stall cycles at 155 changes a frame, 600 to 1,240 cycles against the 784 allowed.
+     - high
+     - A 64-metric prefetch register, filled while the port is idle, loads the bank in one cycle;
+       the finished slot is written during the next window's first step.
+     - ``workload`` (exact ``frame_cycles``), and the inner SISO's assertion that no window change
+       waits.
+   * - R2
+     - The branch metrics leave out the data-independent tilt phase −(3π/16)·Σ *k*; at symbol 3 the
+       reference must turn by (2θ + 5)·π/16, which no state rotation gives, and a noiseless frame
+       does not decode.
+     - high
+     - Each BMU derotates its samples by the tilt, computed from the symbol number.
+     - ``workload`` and ``noisy``: noiseless and noisy frames bit-exact against the model, which
+       decodes the transmitted bits.
+   * - R3
+     - The forward array writes the last words of a window into the alpha RAM from which the LLR
+       unit starts reading that window: three clashes at each of 32 changes a pass.
+     - medium
+     - The backward array and the LLR unit run three cycles behind the forward array.
+     - ``workload`` (``frame_cycles``), and the inner SISO's assertion that no alpha RAM is read and
+       written in one cycle.
+   * - R4
+     - ``ACS_COUNT`` of 4 takes 107,904 cycles a frame; 16 writes 128 bits of alpha a cycle into a
+       64-bit port.
+     - medium
+     - 8 is the only value; the parameter stays and the first synthesis checks the size.
+     - First synthesis cell count in ``runs/``.
+   * - R5
+     - A synchronizer on HRESETn keeps the slave in reset for the first transfer after the reset,
+       which is then lost while OKAY is returned.
+     - high
+     - The fabric domain takes HRESETn as AHB-Lite defines it, timed as an input, with no
+       synchronizer.
+     - ``ahb``: a write and a read of CTRL in the first ``clk_ahb`` cycle after the reset.
+   * - R6
+     - A reset of one domain alone clears one end of an event toggle and creates, loses or doubles
+       an event.
+     - high
+     - The core toggles are cleared only by the AHB reset brought into ``clk_core``; the fabric
+       loads its edge reference after its reset; level synchronizers have no reset on the
+       receiving stages.
+     - ``core_reset``, ``fabric_reset`` and ``both_resets``.
+   * - R7
+     - The outer SISO starts frame N + 1 from frame N's boundary metrics, so a frame decodes
+       differently after another one.
+     - medium
+     - Outer boundary metrics are all equal in iteration 1 and for window 15.
+     - ``aba``: frames A, B, A, each compared with the model decoding it alone.
+   * - R8
+     - With macros and their registers clocked together about 570 SRAM input pins miss hold by up to
+       0.76 ns, and repair would place about 1,000 delay cells, which the kit update bans.
+     - high
+     - Macro clocks are planned ahead of their registers (0.3 ns after S1); repair covers the rest
+       with buffers.
+     - Routed run: hold at both corners, hold cells at macro pins, clock skew measurement.
+   * - R9
+     - With one opening, the north channel carries about 336 nets against about 250 tracks.
+     - high
+     - Two openings per channel row, an 80 um channel and planned macro positions.
+     - Global-route overflow and congestion map of the placed run.
+   * - R10
+     - The outline was sized on unscanned cells; placement would start near 55%.
+     - medium
+     - Utilization is measured at the start of placement with scan flops in; the outline is fixed
+       at RTL freeze.
+     - ``scripts/check_floorplan.py`` on the placed database.
+   * - R11
+     - A coarse Metal5 pitch hits the 18.9 um ``VDDARRAY!`` band of the 64x64 macro in about one
+       placement in five.
+     - medium
+     - A macro grid per SRAM, on its own pin bands found by query.
+     - Sign-off macros and grid checks, IR drop per rail.
+   * - R12
+     - ``sg13g2_slgcp_1`` driving eight scan flops gives 154 to 202 ps of clock slew at typical.
+     - medium
+     - Each clock gate drives one tree buffer or at most five flops.
+     - Sign-off clock slew, and the project's clock-tree slew measurement at every corner.
+   * - S1
+     - Macro clocks 0.5 ns early leave 0.1 ns of the 0.6 ns skew limit for all other sinks; macros
+       at 1.90 to 1.98 ns and flops at 2.40 to 2.55 ns give 0.65 ns and fail.
+     - high
+     - The advance is planned at 0.3 ns; the remaining hold at the macro pins is data-path delay,
+       with room kept in the channels.
+     - Clock skew and insertion measurement on the routed layout (not built yet).
+   * - S2
+     - An asynchronously asserted core reset clears the flops feeding the event toggles at slightly
+       different instants, outside static timing; a decoded event can pulse and be captured.
+     - high
+     - The core's internal reset is asserted and released from a ``clk_core`` flop, so every clear
+       is a timed path.
+     - ``core_reset`` sweeps the reset over the cycles around each event; timing of the reset
+       paths in the sign-off run.
+   * - S3
+     - "Sampled at a frame start" can mean the sample input's ``smp_first`` or the start of
+       decoding; under the second, a complete frame left in a buffer when ``ENABLE`` is cleared is
+       sent much later as if it were new.
+     - medium
+     - ``ENABLE`` is sampled at an accepted ``smp_first``; an accepted complete frame is always
+       decoded unless the core is reset.
+     - ``enable``: ``ENABLE`` cleared while one frame decodes and another waits; both are sent.

@@ -1,0 +1,19 @@
+// Two-flop synchronizer, one bit per lane
+
+module sccc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // No reset on purpose: the stages follow the source through a reset of this domain.
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    data_out <= stage1;
+  end
+
+endmodule
