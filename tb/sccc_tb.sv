@@ -30,10 +30,18 @@ module sccc_tb;
   localparam logic [2:0] SIZE_DOUBLEWORD = 3'b011;
 
   // vectors
-  localparam int FRAMES_IN_FILES = 7;
+  localparam int FRAMES_IN_FILES = 9;
   localparam int FRAME_SAMPLES = 2048;
   localparam int FRAME_WORDS = 32;
+
+  // frames 6 to 8 (5, 1 and 3 dB) leave bit errors in the model, which the design must repeat
   localparam int WEAK_FRAME = 6;
+  localparam int FAINT_FRAME_A = 7;
+  localparam int FAINT_FRAME_B = 8;
+
+  function automatic bit frame_is_weak(input int frame);
+    return frame >= WEAK_FRAME;
+  endfunction
 
   // throughput target
   localparam int FRAME_CYCLES_LIMIT = 58000;
@@ -198,19 +206,19 @@ module sccc_tb;
     if (sample_memory[FRAMES_IN_FILES * FRAME_SAMPLES - 1] == 16'h8181
         || decoded_memory[FRAMES_IN_FILES * FRAME_WORDS - 1] == 32'h8181_8181
         || sent_memory[FRAMES_IN_FILES * FRAME_WORDS - 1] == 32'h8181_8181) begin
-      fail("vectors shorter than seven frames");
+      fail("vectors shorter than nine frames");
     end
 
-    // the model decodes frames 0 to 5 without error
+    // the model decodes the clean and 7 dB frames without error
     for (int frame = 0; frame < FRAMES_IN_FILES; frame++) begin
       bit_errors = 0;
       for (int word = 0; word < FRAME_WORDS; word++) begin
         bit_errors += $countones(decoded_memory[frame * FRAME_WORDS + word] ^ sent_memory[frame * FRAME_WORDS + word]);
       end
-      if (frame != WEAK_FRAME && bit_errors != 0) begin
+      if (!frame_is_weak(frame) && bit_errors != 0) begin
         fail($sformatf("vectors: the model decodes frame %0d with %0d bit errors", frame, bit_errors));
       end
-      if (frame == WEAK_FRAME) begin
+      if (frame_is_weak(frame)) begin
         note($sformatf("frame %0d: the model leaves %0d bit errors against the transmitted bits", frame, bit_errors));
       end
     end
@@ -684,7 +692,7 @@ module sccc_tb;
           end
           note($sformatf("frame %0d out: %0d of 32 words differ from the model; %0d bit errors against the transmitted bits (model %0d)",
                          frame, frame_word_errors, frame_bit_errors, bit_errors));
-          if (frame != WEAK_FRAME && frame_bit_errors != 0) begin
+          if (!frame_is_weak(frame) && frame_bit_errors != 0) begin
             fail($sformatf("frame %0d: %0d decoded bits differ from the transmitted bits", frame, frame_bit_errors));
           end
           expected_frames.pop_front();
@@ -1078,18 +1086,19 @@ module sccc_tb;
     check_counts(3, 0, 3, "short");
   endtask
 
-  // frames A, B, A: the second A decodes as the first
+  // frames A, B, A: the second A decodes as the first. Both are low-SNR frames, whose
+  // decisions depend on every stored metric, so carried state or a wrong metric bit shows.
 
   task automatic test_aba();
     watchdog_cycles = 230000;
     start_run();
-    send_frame(3);
-    expect_frame(3);
-    send_frame(WEAK_FRAME);
-    expect_frame(WEAK_FRAME);
+    send_frame(FAINT_FRAME_A);
+    expect_frame(FAINT_FRAME_A);
+    send_frame(FAINT_FRAME_B);
+    expect_frame(FAINT_FRAME_B);
     wait_frames_out(1);
-    send_frame(3);
-    expect_frame(3);
+    send_frame(FAINT_FRAME_A);
+    expect_frame(FAINT_FRAME_A);
     wait_frames_out(3);
   endtask
 
@@ -1583,7 +1592,7 @@ module sccc_tb;
     int delta;
     int previous_delta;
     logic [31:0] value;
-    watchdog_cycles = 350000;
+    watchdog_cycles = 480000;
     start_run();
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h5);
 
@@ -1754,6 +1763,31 @@ module sccc_tb;
       ahb_expect(ADDRESS_FRAME_COUNT, frames_out, $sformatf("core reset %0d cycles after the last transfer", offset));
     end
     check_counts(4, dropped, short_frames, "core reset");
+
+    // a core reset while a frame's words wait for out_ready and the next frame waits for its
+    // first outer pass; both are lost, and the frame after the reset must come out whole
+    send_frame(2);
+    expect_frame(2);
+    send_frame(5);
+    expect_frame(5);
+    stall_request_frame = frames_out;
+    stall_request_word = 13;
+    stall_length = 1000000;
+    wait (stall_request_frame < 0);
+
+    // past the next frame's first inner pass of 8,448 cycles
+    wait_core(9000);
+    core_reset_pulse(CORE_RESET_MIN_CYCLES, 0.5);
+    stall_cycles_left = 0;
+    expect_silence(400);
+    settle_events();
+    ahb_expect(ADDRESS_STATUS, 32'h0, "STATUS after a core reset during the output");
+    check_counts(4, dropped, short_frames, "core reset during the output");
+    send_frame(4);
+    expect_frame(4);
+    wait_frames_out(frames_out + 1);
+    settle_events();
+    check_counts(5, dropped, short_frames, "frame after a core reset during the output");
   endtask
 
   // fabric reset alone
