@@ -1,0 +1,47 @@
+# Sikara-SCCC decoder block
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/sccc.toml
+
+.PHONY: all ci vectors check-vectors bench mutants coverage early check-floorplan clean
+
+all: ci
+
+# Reference model and test vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+check-vectors:
+	$(PYTHON) model/gen_vectors.py --check
+
+# Function checks of the RTL and testbench
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 6 --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# Physical flow: synthesis, floorplan, placement (flow/flow.mk), then clock tree, routing and
+# GDS (flow/backend.mk when present)
+include flow/flow.mk
+-include flow/backend.mk
+
+# Own checks: scan shift, four-state reset, clock tree
+include scripts/checks.mk
+
+PLACED_ODB = build/flow/sccc_placed.odb
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: flow-check
+
+# The README's test command
+ci: check-vectors bench mutants place early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff
