@@ -41,7 +41,7 @@ early: place
 check-floorplan: flow-check
 
 # The README's test command
-ci: check-vectors bench mutants place early check-floorplan
+ci: check-vectors bench mutants coverage place early check-floorplan
 
 clean:
 	rm -rf build/flow build/signoff

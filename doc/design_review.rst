@@ -36,7 +36,8 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
      - The forward array writes the last words of a window into the alpha RAM from which the LLR
        unit starts reading that window: three clashes at each of 32 changes a pass.
      - medium
-     - The backward array and the LLR unit run three cycles behind the forward array.
+     - The backward array and the LLR unit run behind the forward array: four cycles in the RTL, since
+       each alpha word is written two cycles after it is read (specification, Inner SISO).
      - ``workload`` (``frame_cycles``), and the inner SISO's assertion that no alpha RAM is read and
        written in one cycle.
    * - R4

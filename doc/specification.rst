@@ -87,7 +87,8 @@ derotating the samples of symbol *n* by the tilt
 
     tilt(*n*) = −3·(*k*\ :sub:`0` + … + *k*\ :sub:`n−2`) mod 32   (units of π/16)
 
-which is 0, 0, 20, 5, 25, 10, 30, 15, 3, … and repeats every 64 symbols.
+which is 0, 0, 20, 5, 25, 10, 30, 15, 3, … and repeats every 64 symbols from symbol 1 on (symbol 0
+has no predecessor, so its tilt is 0).
 
 The receiver samples symbol *n* at 0.25 and 0.75 of a symbol period after the start of its two-symbol
 window, which begins half a symbol after the transmitter's symbol start. The truncated phase response
@@ -160,7 +161,9 @@ inside. The model checks the spread on every step; its largest value over the co
 step: the forward alpha words, the inner window-boundary betas and the outer alphas and boundary
 betas. Each recursion tracks the maximum of the metrics that it writes in a step, which is the
 reference of the next step. Saturating at 255 only loses the order among states that are already far
-off the best. A loaded set of boundary metrics (−d) has its best state at 0, so its reference is 0.
+off the best. A loaded set of boundary metrics (−d) has its best state at 0, so its reference is 0. The inner
+array loads −d − 1 (the one's complement of d, which needs no negator); the common offset cancels in
+every difference.
 
 Inner SISO
 ----------
@@ -176,7 +179,8 @@ last ones wrote. Frame start and frame end are unknown states (all metrics equal
 **LLR unit.** In cycle *c* of backward step *n* the LLR unit takes the eight stored alphas of the
 forward step's butterflies *c* and *c* + 8, the 32 branch metrics of the backward BMU and the eight
 betas β\ :sub:`n+1`\ (θ′, *b*) that the backward array reads in that cycle. It forms
-−d\ :sub:`α` + γ + (β − ref\ :sub:`β`) exactly in 13 bits and keeps, for each symbol *b*, the maximum
+−d\ :sub:`α` + γ + (β − ref\ :sub:`β`) exactly in 13 bits, with ref\ :sub:`β` the metric of state (0, 0),
+which is ready in the first cycle of the step and cancels in every difference below. It keeps, for each symbol *b*, the maximum
 over the step (APP(*b*)). At the end of the step::
 
     Le(2n)   = sat127(max(APP2, APP3) - max(APP0, APP1) - La(2n))
@@ -187,9 +191,13 @@ each.
 
 **Windows.** The backward recursion runs over 32 windows of 32 symbols. In period *P* (256 cycles)
 the forward array processes window *P* while the backward array and the LLR unit process window
-*P* − 1, so a pass is 33 periods, 8,448 cycles. The backward side runs three cycles behind the forward
-side, so that at a window change the LLR unit's first reads of a window do not meet the forward
-array's last writes on the same alpha RAM. In cycle *c* of step *n* the forward array writes the
+*P* − 1, so a pass is 33 periods, 8,448 cycles. The backward side runs behind the forward side, so
+that at a window change the LLR unit's first reads of a window do not meet the forward array's last
+writes on the same alpha RAM. The plan asked for three cycles; the RTL uses four, because the forward
+array writes each alpha word two cycles after reading it (the distance to the step's best metric is
+known only then) and the read latency is two cycles. Each alpha RAM is then busy in every cycle of
+its window and never read and written in one cycle, which an assertion in ``sccc_inner_siso``
+checks. The extra cycle costs one cycle a pass. In cycle *c* of step *n* the forward array writes the
 eight source metrics it has just read as word 8·(*n* mod 32) + *c* of the alpha RAM of its window's
 parity, so the LLR unit reads exactly one word a cycle.
 
@@ -302,7 +310,13 @@ data.
 **Sizing.** ``ACS_COUNT`` radix-4 units per recursion set the step time to 64/``ACS_COUNT`` cycles.
 Eight is the only value that meets both the memories and the throughput: at 4 a frame takes
 6 × (16,896 + 1,088) = 107,904 cycles, and at 16 an array would write 128 bits of alpha a cycle into a
-64-bit port. The parameter stays in the RTL; only 8 is implemented and verified.
+64-bit port. The parameter stays in the RTL; only 8 is implemented and verified. The first synthesis
+confirms the value but not the planned size of about 30,000 cells: the design has 68,837 cells
+(0.974 mm²). Each ACS array takes about 0.19 mm², half of it in its bank, and each BMU about
+0.12 mm². The planned size is corrected here and in the floorplan rather than the function.
+
+Measured by the testbench, a pass takes 8,470 inner and 1,101 outer cycles from start to start
+(plus one cycle at each pass change), and ``frame_cycles`` is 57,432.
 
 Clocking
 --------
@@ -381,10 +395,17 @@ Floorplan
 ---------
 
 The outline is a 1.4:1 rectangle, long side east-west, sized for 52% utilization (cells and macros
-over the core area) at the start of placement with the scan flops in. The eight macros cover
-0.79 mm², so with the planned 0.62 mm² of scanned cells the core is about 2.71 mm², 1,948 by
-1,391 um. The outline is fixed at RTL freeze from the measured cell area; until then the flow derives
-it from each synthesis.
+over the core area) at the start of placement with the scan flops in. The plan assumed 0.62 mm² of
+scanned cells, which with the 0.79 mm² of macros gave a core of about 2.71 mm² (1,948 by 1,391 um).
+The first synthesis measured 0.974 mm² of cells (68,837 cells without ABC buffers, 8,451 flops),
+0.024 mm² of tie cells and 0.123 mm² for the scan flops over plain ones, so the start of placement
+holds 1.911 mm² and the core is 1.911 / 0.52 = 3.674 mm²: 2,268.00 by 1,621.62 um on the site and
+row grids, inside a die of 2,283.36 by 1,636.74 um. ``flow/outline.tcl`` prints this derivation at
+every floorplan. The outline is fixed at RTL freeze from the measured cell area.
+
+The x positions below are the plan's, measured from the core's west edge. With the wider core the
+macros anchored to the west keep them, and ``u_o2i_ram`` and ``u_outer_ram`` keep their distance to
+the east edge (20 and 10 um), so the east openings are about 470 um wide.
 
 The macros sit in rows along the north and south edges, unrotated, with the logic band between them
 running west to east in data-flow order: sample input, BMUs, ACS arrays and LLR unit, interleaver,

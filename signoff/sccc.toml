@@ -2,7 +2,7 @@ include = "signoff/sccc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/sccc/base/1_2_yosys.v"
+synth = "build/flow/sccc_synth.v"
 odb = "build/flow/results/ihp-sg13g2/sccc/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/sccc/base/6_final.gds"
 
