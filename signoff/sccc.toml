@@ -1,10 +1,13 @@
 include = "signoff/sccc.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/sccc/base"
+
 [files]
 synth = "build/flow/sccc_synth.v"
-odb = "build/flow/results/ihp-sg13g2/sccc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/sccc/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -77,3 +80,35 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 11.0]
 output_ns = [0.0, 10.0]
+
+# Clock-domain crossings, all single bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl_enable", "u_controller.busy", "u_controller.event_toggle"]
+reason = "CTRL.ENABLE into clk_core, the busy level and the three event toggles into clk_ahb, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ahb_hresetn"]
+to = ["u_event_reset_sync.stage1", "u_event_reset_sync.stage2"]
+reason = "the AHB reset enters clk_core through its own reset synchronizer, which clears only the event toggles"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset pin is sampled by a two-flop synchronizer with no asynchronous clear, so the internal reset is asserted and released from a clk_core flop"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2"]
+reason = "the internal core reset, a clk_core flop; it reaches clk_ahb only as the STATUS.CORE_RESET level, through that domain's two-flop synchronizer"
+
+# Inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "AHB-Lite SEQ and NONSEQ are handled alike, and the registers hold only the low bits of a write"
