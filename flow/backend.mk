@@ -7,7 +7,7 @@
 BACKEND_SETTINGS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk
 BACKEND_PLACED = $(FLOW_WORK)/sccc_placed.odb
 CTS_INPUTS = $(BACKEND_SETTINGS) $(FLOW_CONSTRAINTS) $(BACKEND_PLACED) $(FLOW_WORK)/sccc_placed.sdc \
-  $(addprefix $(FLOW_ROOT)/flow/,cts_repair.tcl cts_macro_clock.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,cts_wire_rc.tcl cts_repair.tcl cts_macro_clock.tcl)
 GLOBAL_ROUTE_INPUTS = $(BACKEND_SETTINGS) $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl
 ROUTE_INPUTS = $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(BACKEND_SETTINGS) $(FLOW_ROOT)/flow/final_report.tcl

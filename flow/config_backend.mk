@@ -14,6 +14,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
 
+# Clock wires are estimated on Metal4 and Metal5, where they are routed
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_wire_rc.tcl
+
 # SRAM clock pins are moved to an earlier tree level after the tree is built, so that each
 # A_CLK leads the mean register arrival by this much
 export SRAM_CLOCK_ADVANCE_NS = 0.3
