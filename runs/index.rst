@@ -35,3 +35,12 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - not routed
      - not routed
      - 1.213
+   * - :doc:`r03_first_route`
+     - 07bc270
+     - GDS, whole sign-off
+     - −1.087
+     - −11.41
+     - −0.160 slow, −0.088 fast
+     - 0
+     - 0 (router)
+     - 1.328

@@ -7,25 +7,28 @@ max-log SISO on the (7,5) code, and sends the 1,024 decoded bits as 32-bit words
 `sccc_decoder`, on IHP SG13G2 with eight kit SRAMs, clocked at 116 MHz (`clk_core`) with a 50 MHz
 AHB-Lite register slave (`clk_ahb`).
 
-![placed layout](runs/placed_trial.png)
+![routed layout](runs/routed_first.png)
 
-**Status.** Not signed off. The full-size design is synthesized and placed on its floorplan; the
-clock tree, routing, GDS and a whole sign-off run are the open work. The RTL is not frozen yet.
-Figures below come from commit 90640c7 unless a run says otherwise.
+**Status.** Not signed off. The full-size design is routed to GDS (run r03) and a whole sign-off
+run has been made on it: 22 checks pass, and the misses are listed in `signoff/pending`. The RTL is
+not frozen yet. Placement figures come from commit 90640c7 (run r02), routed figures from the flow
+of commit 07bc270 (run r03); see `runs/index.rst`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | WNS −0.080 ns, TNS −0.215 ns after placement (slow_1p08V_125C, 5% OCV) | r02 |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | met after placement | r02 |
-| Hold uncertainty | 0.05 ns | not measured (no clock tree) | |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | placed: WNS −0.080 ns; routed, sign-off: WNS −1.087 ns, 31 endpoints (open) | r02, r03 |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | met after routing | r03 |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | −0.160 ns slow, −0.088 ns fast at SRAM pins (open) | r03 |
 | Sample input delay (west) | 3.9 ns | constrained; `signoff --early` sdc passes | r02 |
 | Output delay (east) | 3.4 ns | constrained; `signoff --early` sdc passes | r02 |
 | AHB input / output delay (north) | 11 ns / 10 ns | constrained; `signoff --early` sdc passes | r02 |
-| Insertion delay, both clocks | ≤ 2.7 ns | not built in the flow; a stock tree measured 3.2 ns on `clk_core` (estimate, placement parasitics) | |
-| Clock skew | ≤ 0.6 ns | not built in the flow; stock tree 0.575 ns (estimate) | |
-| Static IR drop per rail | ≤ 3% | not run | |
+| Insertion delay, both clocks | ≤ 2.7 ns | 2.478 ns `clk_core`, 0.50 ns `clk_ahb` at slow, extracted | r03 |
+| Clock skew | ≤ 0.6 ns | 0.817 ns `clk_core` at slow, extracted (open); 0.03 ns `clk_ahb` | r03 |
+| SRAM clock lead | about 0.3 ns | 0.08 to 0.38 ns after routing | r03 |
+| Static IR drop per rail | ≤ 3% | sign-off ir passes, fed over all TopMetal1 pins (feed points open) | r03 |
+| DRC, LVS, antennas | clean | router 0, antenna and LVS pass; KLayout DRC not finished | r03 |
 | Utilization at placement start | 52% | 51.72% | r02 |
 | Outline | 1.4:1, long side east-west | core 2268.00 × 1621.62 um (1.399:1) | r02 |
 | Cell count | planned 30,000 (sign-off ceiling 60,000 × 1.5) | 68,837 without ABC buffers, 0.974 mm² | r01 |
@@ -40,9 +43,13 @@ constraints for `func` and `shift`; the flow through placement with scan; `signo
 the placed database; the floorplan and scan check; the project's scan shift, four-state reset and
 clock-tree scripts.
 
-Open: the clock tree (insertion, skew, macro clock advance), routing, antennas, fill, GDS, the whole
-sign-off run in both modes, IR drop, RTL freeze, and the kit-update ECO. The cell count is 2.3 times
-the plan's; the outline follows the measured area.
+Also closed on run r03: routing with no overflow and a clean router check, antennas, LVS, equivalence,
+gate-level simulation of all runs, clocks, power and the grid checks of `signoff`.
+
+Open (`signoff/pending`): setup and hold after routing, slew and capacitance on a few long nets,
+`clk_core` skew after routing (the tree is now built on the routed-layer wire estimate, checked only
+at global route), the KLayout DRC result, the IR feed points, RTL freeze and the kit-update ECO. The
+cell count is 2.3 times the plan's; the outline follows the measured area.
 
 ## Layout of the repository
 
@@ -74,6 +81,8 @@ The test command, which CI runs through `.ci/run`:
 It checks the vectors against the model, runs `signoff` on lock, design, bench, mutants and
 coverage, runs the flow through placement, `signoff run --early` on the placed database, and the
 floorplan and scan check. Other targets: `make vectors`, `make bench`, `make synth`, `make floorplan`,
-`make place`, `make scan-shift`, `make xcheck`, `make clock-tree CLOCK_TREE_DB=...`.
+`make place`, `make cts`, `make global-route`, `make route`, `make final`, `make scan-shift`,
+`make xcheck`, `make clock-tree CLOCK_TREE_DB=...`. A whole sign-off run on a routed database:
+`signoff run signoff/sccc.toml -D results=FOLDER` (FOLDER holding 6_final.odb and 6_final.gds).
 
 `build/` holds every generated file and is never committed.
