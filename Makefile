@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sccc.toml
 
-.PHONY: all ci vectors check-vectors bench mutants coverage early check-floorplan clean
+.PHONY: all ci vectors check-vectors bench mutants coverage early check-floorplan signoff clean
 
 all: ci
 
@@ -39,6 +39,19 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 check-floorplan: flow-check
+
+# Whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks. Each
+# step runs even if an earlier one fails, and the target fails if any did.
+RESULTS = build/flow/results/ihp-sg13g2/sccc/base
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/sccc || status=1; \
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) clock-tree CLOCK_TREE_DB=$(RESULTS)/6_final.odb \
+	  CLOCK_TREE_SPEF='build/signoff/sccc/parasitics/{corner}.spef' || status=1; \
+	exit $$status
 
 # The README's test command
 ci: check-vectors bench mutants coverage place early check-floorplan

@@ -63,3 +63,10 @@ which are also the electrical misses; no repair was run after routing. The hold 
 data and address pins, where the clock lead shrank after routing. Both are the next work, with the
 re-estimated tree. The IR check fed the grid over all TopMetal1 pins, not at the chip's TopMetal2
 crossings that the specification asks for.
+
+**Own checks on the routed database.** ``make scan-shift`` flushes all eight chains of the final
+netlist (chains 0 to 5 of 1,189 flops and chain 6 of 1,190 on ``clk_core``, chain 7 of 127 on
+``clk_ahb``; none ends on a synchronizer's first stage): SCAN SHIFT PASS. ``make xcheck`` (Icarus,
+four-state, both resets at minimum length) finds no unknown control output: RESET X CHECK PASS.
+``make clock-tree`` with the sign-off run's extracted parasitics fails on the ``clk_core`` skew as
+above; insertion and every clock slew pass at all corners and in both modes.
