@@ -42,5 +42,5 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - −11.41
      - −0.160 slow, −0.088 fast
      - 0
-     - 0 (router)
+     - 0 (router and KLayout)
      - 1.328

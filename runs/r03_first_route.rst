@@ -41,10 +41,13 @@ that gave SRAM leads of 0.32 to 0.38 ns and about 0.58 ns of skew, not yet confi
 Every leaf drives at most eight sinks and each of the eight clock gates drives one tree buffer.
 Clock slew is at most 50.9 ps at register clock pins at typical.
 
-**Sign-off** (``build/signoff/whole-r03``)::
+**Sign-off** (``build/signoff/whole-r03``, 53 minutes on 8 cores, the KLayout DRC with its extra
+rules most of it). Power on the workload is 109.7 mW. The verdict was SIGNOFF FAIL, 24 checks passed::
 
    PASS  design bench coverage mutants gatesim size equiv placement antenna grid
-         macros routing power ir lvs parasitics corners clocks sdc constrained exceptions
+         macros routing power ir lvs drc parasitics corners clocks sdc constrained
+         exceptions goals
+   ERROR record       runs/signoff.csv has no row for sccc
    FAIL  structure    unread_input: ahb_htrans[0], ahb_hwdata[31:3] not listed
    FAIL  crossings    9 crossings with no [[crossing]] entry
    FAIL  rtl          sync/ahb_hresetn: the design's JSON says "sync": true
@@ -59,7 +62,8 @@ listed with their reasons, and a rerun of design, structure and crossings on the
 The rtl item was a wrong statement in design.json, now corrected; the 25-minute rtl check was not run
 again. The setup misses all end on ``stored_word`` of the backward array behind one long net
 (a ``nand3_1`` driving 0.19 pF with 2.55 ns of slew, and a ``buf_1`` from placement driving 0.18 pF),
-which are also the electrical misses; no repair was run after routing. The hold misses sit at SRAM
+which are also the electrical misses; the run's figures were not recorded in runs/signoff.csv, since
+the design is not closed; no repair was run after routing. The hold misses sit at SRAM
 data and address pins, where the clock lead shrank after routing. Both are the next work, with the
 re-estimated tree. The IR check fed the grid over all TopMetal1 pins, not at the chip's TopMetal2
 crossings that the specification asks for.

@@ -10,7 +10,7 @@ AHB-Lite register slave (`clk_ahb`).
 ![routed layout](runs/routed_first.png)
 
 **Status.** Not signed off. The full-size design is routed to GDS (run r03) and a whole sign-off
-run has been made on it: 22 checks pass, and the misses are listed in `signoff/pending`. The RTL is
+run has been made on it: 24 checks pass, DRC and LVS among them, and the misses are listed in `signoff/pending`. The RTL is
 not frozen yet. Placement figures come from commit 90640c7 (run r02), routed figures from the flow
 of commit 07bc270 (run r03); see `runs/index.rst`.
 
@@ -28,7 +28,8 @@ of commit 07bc270 (run r03); see `runs/index.rst`.
 | Clock skew | ≤ 0.6 ns | 0.817 ns `clk_core` at slow, extracted (open); 0.03 ns `clk_ahb` | r03 |
 | SRAM clock lead | about 0.3 ns | 0.08 to 0.38 ns after routing | r03 |
 | Static IR drop per rail | ≤ 3% | sign-off ir passes, fed over all TopMetal1 pins (feed points open) | r03 |
-| DRC, LVS, antennas | clean | router 0, antenna and LVS pass; KLayout DRC not finished | r03 |
+| DRC, LVS, antennas | clean | KLayout DRC (main and extra rules), LVS, antennas and router check pass | r03 |
+| Power on the workload | \- | 109.7 mW (estimate from a zero-delay simulation) | r03 |
 | Utilization at placement start | 52% | 51.72% | r02 |
 | Outline | 1.4:1, long side east-west | core 2268.00 × 1621.62 um (1.399:1) | r02 |
 | Cell count | planned 30,000 (sign-off ceiling 60,000 × 1.5) | 68,837 without ABC buffers, 0.974 mm² | r01 |
@@ -48,7 +49,7 @@ gate-level simulation of all runs, clocks, power and the grid checks of `signoff
 
 Open (`signoff/pending`): setup and hold after routing, slew and capacitance on a few long nets,
 `clk_core` skew after routing (the tree is now built on the routed-layer wire estimate, checked only
-at global route), the KLayout DRC result, the IR feed points, RTL freeze and the kit-update ECO. The
+at global route), the IR feed points, RTL freeze and the kit-update ECO. The
 cell count is 2.3 times the plan's; the outline follows the measured area.
 
 ## Layout of the repository
