@@ -40,6 +40,8 @@ early: place
 
 check-floorplan: flow-check
 
+feed-points: $(FLOORPLAN_ODB)
+
 # Whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks. Each
 # step runs even if an earlier one fails, and the target fails if any did.
 RESULTS = build/flow/results/ihp-sg13g2/sccc/base
@@ -54,7 +56,7 @@ signoff: final
 	exit $$status
 
 # The README's test command
-ci: check-vectors bench mutants coverage place early check-floorplan
+ci: check-vectors bench mutants coverage place early check-floorplan feed-points
 
 clean:
 	rm -rf build/flow build/signoff

@@ -10,19 +10,23 @@ CTS_INPUTS = $(BACKEND_SETTINGS) $(FLOW_CONSTRAINTS) $(BACKEND_PLACED) $(FLOW_WO
   $(addprefix $(FLOW_ROOT)/flow/,cts_wire_rc.tcl cts_repair.tcl cts_macro_clock.tcl)
 GLOBAL_ROUTE_INPUTS = $(BACKEND_SETTINGS) $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl
 ROUTE_INPUTS = $(BACKEND_SETTINGS)
-FINAL_INPUTS = $(BACKEND_SETTINGS) $(FLOW_ROOT)/flow/final_report.tcl
+ROUTE_REPAIR_INPUTS = $(BACKEND_SETTINGS) $(FLOW_CONSTRAINTS) \
+  $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_extract.tcl route_repair.tcl)
+FINAL_INPUTS = $(BACKEND_SETTINGS) $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl final_report.tcl)
 
 CTS_ODB = $(FLOW_WORK)/sccc_cts.odb
 GLOBAL_ROUTE_ODB = $(FLOW_WORK)/sccc_global_route.odb
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/sccc/base
+DETAILED_ROUTE_ODB = $(FLOW_WORK)/sccc_detailed_route.odb
 ROUTED_ODB = $(FLOW_WORK)/sccc_routed.odb
 FINAL_ODB = $(FLOW_WORK)/sccc_final.odb
 FINAL_GDS = $(FLOW_WORK)/sccc_final.gds
 
-.PHONY: cts global-route route final
+.PHONY: cts global-route detailed-route route final
 
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ROUTE_ODB)
+detailed-route: $(DETAILED_ROUTE_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -37,9 +41,14 @@ $(FLOW_STAMPS)/global-route: $(CTS_ODB) FORCE
 	@sha256sum $(GLOBAL_ROUTE_INPUTS) $(CTS_ODB) | sed 's| $(FLOW_ROOT)/| |' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/route: $(GLOBAL_ROUTE_ODB) FORCE
+$(FLOW_STAMPS)/detailed-route: $(GLOBAL_ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ROUTE_INPUTS) $(GLOBAL_ROUTE_ODB) | sed 's| $(FLOW_ROOT)/| |' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/route: $(DETAILED_ROUTE_ODB) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ROUTE_REPAIR_INPUTS) $(DETAILED_ROUTE_ODB) | sed 's| $(FLOW_ROOT)/| |' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final: $(ROUTED_ODB) FORCE
@@ -62,9 +71,18 @@ $(GLOBAL_ROUTE_ODB): $(FLOW_STAMPS)/global-route
 	test ! -f $(FLOW_REPORTS)/congestion.rpt || cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_WORK)/sccc_congestion.rpt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-# Detailed routing with antenna repair, then fill cells
+# Detailed routing with antenna repair
+$(DETAILED_ROUTE_ODB): $(FLOW_STAMPS)/detailed-route
+	cp $(GLOBAL_ROUTE_ODB) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Repair with extracted parasitics, the changed nets routed again, then fill cells
 $(ROUTED_ODB): $(FLOW_STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(DETAILED_ROUTE_ODB) $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # Final database, extraction, GDS, timing at both corners and a picture

@@ -25,7 +25,8 @@ export SRAM_CLOCK_ADVANCE_NS = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.03
+# A hold margin of 0.03 ns left misses of up to 0.16 ns at the SRAM pins after routing (r03)
+export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
 # Clock nets go on Metal4 and Metal5, which have a quarter of the resistance of Metal2

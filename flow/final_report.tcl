@@ -4,10 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
-# The flow extracts one set of parasitics; both corners read it
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Parasitics as in the routing repair, with the kit's cut resistances and a scale at each corner
+source [file join [file dirname [info script]] extraction.tcl]
+extract_routed $::env(RESULTS_DIR)/6_final_corners.spef
 
 # Worst and total negative slack over the endpoints of a path group, or of all
 proc slack_summary {delay scene {group ""}} {

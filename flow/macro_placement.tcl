@@ -83,3 +83,32 @@ dict for {wrapper placement} $plan {
   puts [format "Macro %-14s %-12s %-5s x %8.2f y %8.2f (core)" $wrapper $row_name $orientation \
     [expr {double($left - $core_left) / $dbu}] [expr {double($bottom - $core_bottom) / $dbu}]]
 }
+
+# Soft blockages behind the inner rows
+# A cell behind an inner macro reaches the logic band only around the macro's ends, a detour that
+# the placer's wire estimate does not see: in the first route a flop there was fed over 1.3 mm of
+# wire. Global placement keeps out of these channels, which carry the outer macros' pin wiring;
+# repair buffers may still be legalized there.
+dict for {wrapper placement} $plan {
+  lassign $placement row_name left width height
+  lassign [split $row_name _] side depth
+  if {$depth ne "inner"} {
+    continue
+  }
+  set box [[dict get $macros $wrapper] getBBox]
+  if {$side eq "north"} {
+    set low [$box yMax]
+    set high $core_top
+  } else {
+    set low $core_bottom
+    set high [$box yMin]
+  }
+  if {$high - $low < $row_height} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
+  $blockage setSoft
+  puts [format "Soft blockage behind %-14s x %8.2f to %8.2f, y %8.2f to %8.2f" $wrapper \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}

@@ -1,4 +1,5 @@
-# Project checks beside signoff: scan shift, four-state reset, clock tree. Included by the Makefile.
+# Project checks beside signoff: scan shift, four-state reset, clock tree, feed points. Included by
+# the Makefile.
 
 PYTHON ?= python3
 CHECKS_WORK ?= build/checks
@@ -18,7 +19,12 @@ CLOCK_TREE_INSERTION_NS ?=
 CLOCK_TREE_SKEW_NS ?=
 CLOCK_TREE_SINK_SLEW_PS ?=
 
-.PHONY: scan-shift xcheck clock-tree
+# Feed points of the IR analysis: the committed list against the grid of a database, or written
+# anew with FEED_POINTS_WRITE=1
+FEED_POINTS_DB ?= build/flow/sccc_floorplan.odb
+FEED_POINTS_WRITE ?= 0
+
+.PHONY: scan-shift xcheck clock-tree feed-points
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --work $(CHECKS_WORK)/scan \
@@ -32,3 +38,8 @@ clock-tree:
 	  CLOCK_TREE_INSERTION_NS='$(CLOCK_TREE_INSERTION_NS)' CLOCK_TREE_SKEW_NS='$(CLOCK_TREE_SKEW_NS)' \
 	  CLOCK_TREE_SINK_SLEW_PS='$(CLOCK_TREE_SINK_SLEW_PS)' CLOCK_TREE_WORK='$(CHECKS_WORK)/clock_tree' \
 	  openroad -no_splash -exit scripts/clock_tree.tcl
+
+feed-points:
+	FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=signoff/sccc.power.toml \
+	  FEED_POINTS_CHECK=$(if $(filter 1,$(FEED_POINTS_WRITE)),0,1) \
+	  openroad -no_splash -python -exit scripts/feed_points.py

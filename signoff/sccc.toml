@@ -1,4 +1,4 @@
-include = "signoff/sccc.limits.toml"
+include = ["signoff/sccc.limits.toml", "signoff/sccc.power.toml"]
 design = "design.json"
 
 [vars]
