@@ -3,6 +3,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sccc.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci vectors check-vectors bench mutants coverage early check-floorplan signoff clean
 
@@ -48,7 +50,7 @@ RESULTS = build/flow/results/ihp-sg13g2/sccc/base
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/sccc || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/sccc || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-tree CLOCK_TREE_DB=$(RESULTS)/6_final.odb \
@@ -56,7 +58,7 @@ signoff: final
 	exit $$status
 
 # The README's test command
-ci: check-vectors bench mutants coverage place early check-floorplan feed-points
+ci: check-vectors bench mutants coverage place early check-floorplan feed-points check-faults
 
 clean:
 	rm -rf build/flow build/signoff

@@ -15,19 +15,21 @@ proc slack_summary {delay scene {group ""}} {
   if {$group ne ""} {
     lappend options -path_group $group
   }
-  set worst 0.0
+  set worst ""
   set total 0.0
   set failing 0
   set ends [find_timing_paths {*}$options]
   foreach end $ends {
     set slack [get_property $end slack]
-    set worst [expr {min($worst, $slack)}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
     if {$slack < 0} {
       set total [expr {$total + $slack}]
       incr failing
     }
   }
-  return [format "WNS %7.3f ns, TNS %9.3f ns, %5d of %5d endpoints failing" $worst $total $failing [llength $ends]]
+  return [format "worst %7.3f ns, TNS %9.3f ns, %5d of %5d endpoints failing" $worst $total $failing [llength $ends]]
 }
 
 set report [open $::env(SCCC_REPORT) w]

@@ -7,9 +7,15 @@ source [file join $::env(SCCC_CONSTRAINTS) sccc_flow.sdc]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Global routes from the guides, so that nets changed by the repair are estimated and routed again
+# Global routes from the guides, so that nets changed by the repair are routed again. The first
+# round estimates the changed nets on these routes. After it the guides of the rerouted nets no
+# longer cover all their pins (RSZ-0074), so a later round estimates them from placement.
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {[info exists ::env(SCCC_REPAIR_ROUND)] && $::env(SCCC_REPAIR_ROUND) > 1} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 
 # Extracted parasitics for every routed net, at both corners
 source [file join [file dirname [info script]] extraction.tcl]
@@ -44,11 +50,104 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffers at the SRAM pins
+# A net between the band and an outer SRAM runs around an inner macro, a detour that the estimates
+# before routing miss. Where the routed wire breaks an SRAM pin's own slew or capacitance limit, a
+# buffer beside the pin takes the wire: it drives the short stub into an input pin, or is the only
+# load of an output pin. repair_design alone left such pins over after the second route. The pins
+# are found on the extracted wiring, before the other repairs.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set macro_pins {}
+foreach line [split $violations \n] {
+  if {[regexp {^\s*(\S+/u_macro/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $pin ni $macro_pins} {
+    lappend macro_pins $pin
+  }
+}
+
+
 # Hold is repaired with buffers of drive 2 and more, as after the tree
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The buffers are made in the database after the timing repair: insert_buffer stops in this
+# session (DPL pointOffMacro), and the resizer cannot run after such edits (EST-0104, EST-0005)
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set dbu [$block getDbUnitsPerMicron]
+# Names go on from those of an earlier round
+set pin_count 0
+while {[$block findInst sram_pin_buffer_[expr {$pin_count + 1}]] ne "NULL"} {
+  incr pin_count
+}
+foreach pin $macro_pins {
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set offset [expr {4 * $dbu}]
+  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset}]
+  incr pin_count
+  set buffer [odb::dbInst_create $block $pin_buffer sram_pin_buffer_$pin_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set stub [odb::dbNet_create $block sram_pin_net_$pin_count]
+  $iterm disconnect
+  $iterm connect $stub
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+  }
+}
+utl::info FLW 964 "Buffered [llength $macro_pins] SRAM pins over their slew or capacitance limit."
+
+# A sharper slew at an SRAM data pin raises its hold time, so an input pin whose hold slack falls
+# under the margin gets a further buffer in its stub
+proc hold_slack {pin} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 4] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set added 0
+foreach pin $macro_pins {
+  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set slack [hold_slack $pin]
+    if {$slack eq "" || $slack >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+    set stub [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set driver_box [[[lindex [lsearch -all -inline -not [$stub getITerms] $iterm] 0] getInst] getBBox]
+    incr pin_count
+    set buffer [odb::dbInst_create $block $hold_buffer sram_pin_buffer_$pin_count]
+    $buffer setLocation [expr {[$driver_box xMax] + 2 * $dbu}] [$driver_box yMin]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block sram_pin_net_$pin_count]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $inner
+    incr added
+  }
+  utl::info FLW 965 [format "%s hold slack %.3f ns" $pin [hold_slack $pin]]
+}
+utl::info FLW 966 "Added $added buffers for hold at SRAM pins."
 
 detailed_placement
 utl::info FLW 962 "Placement violations [check_placement -verbose]."

@@ -24,7 +24,7 @@ CLOCK_TREE_SINK_SLEW_PS ?=
 FEED_POINTS_DB ?= build/flow/sccc_floorplan.odb
 FEED_POINTS_WRITE ?= 0
 
-.PHONY: scan-shift xcheck clock-tree feed-points
+.PHONY: scan-shift xcheck clock-tree feed-points check-faults
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --work $(CHECKS_WORK)/scan \
@@ -43,3 +43,23 @@ feed-points:
 	FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=signoff/sccc.power.toml \
 	  FEED_POINTS_CHECK=$(if $(filter 1,$(FEED_POINTS_WRITE)),0,1) \
 	  openroad -no_splash -python -exit scripts/feed_points.py
+
+# Each own check on a bad input from tests/cases must fail with its own verdict
+FAULTS = $(CHECKS_WORK)/faults
+
+check-faults: scan-shift
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	sed -f tests/cases/scan_in_swapped.sed $(CHECKS_WORK)/scan/sccc_scan.v > $(FAULTS)/scan_swapped.v
+	! $(PYTHON) scripts/scan_shift.py --work $(FAULTS)/scan --netlist $(FAULTS)/scan_swapped.v \
+	  > $(FAULTS)/scan.log 2>&1
+	grep -q '^SCAN SHIFT FAIL' $(FAULTS)/scan.log
+	cp -r $(XCHECK_RTL) $(FAULTS)/rtl
+	sed -i -f tests/cases/out_valid_no_reset.sed $(FAULTS)/rtl/sccc_output.sv
+	! cmp -s $(XCHECK_RTL)/sccc_output.sv $(FAULTS)/rtl/sccc_output.sv
+	! $(PYTHON) scripts/xcheck_reset.py --rtl $(FAULTS)/rtl --work $(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
+	grep -q '^RESET X CHECK FAIL' $(FAULTS)/xcheck.log
+	sed -f tests/cases/feed_point_moved.sed signoff/sccc.power.toml > $(FAULTS)/power.toml
+	! FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=$(FAULTS)/power.toml FEED_POINTS_CHECK=1 \
+	  openroad -no_splash -python -exit scripts/feed_points.py > $(FAULTS)/feed_points.log 2>&1
+	grep -q '^FEED POINTS FAIL' $(FAULTS)/feed_points.log
+	@echo "own checks failed on every bad input"
