@@ -401,7 +401,13 @@ The first synthesis measured 0.974 mm² of cells (68,837 cells without ABC buffe
 0.024 mm² of tie cells and 0.123 mm² for the scan flops over plain ones, so the start of placement
 holds 1.911 mm² and the core is 1.911 / 0.52 = 3.674 mm²: 2,268.00 by 1,621.62 um on the site and
 row grids, inside a die of 2,283.36 by 1,636.74 um. ``flow/outline.tcl`` prints this derivation at
-every floorplan. The outline is fixed at RTL freeze from the measured cell area.
+every floorplan.
+
+**RTL freeze.** The RTL is frozen after the first full pass to GDS, with the measured area above: 0.974
+mm² of cells without ABC buffers and 1.911 mm² with tie cells, scan and macros at the start of
+placement, so the core is 2,268.00 by 1,621.62 um (1.40:1, long side east-west) at 52% utilization.
+That pass called for no RTL change, since its misses were in placement and routing. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is recorded in the run table.
 
 The x positions below are the plan's, measured from the core's west edge. With the wider core the
 macros anchored to the west keep them, and ``u_o2i_ram`` and ``u_outer_ram`` keep their distance to
@@ -413,6 +419,12 @@ outer SISO, output. The inner rows face the band with their pins (R0 in the nort
 The outer rows stand against the die edge, with an 80 um channel into which their pins face. Each
 channel opens to the band at the centre (x 794 to 1,000 um) and at the east end (x 1,784 to
 1,938 um), so no part of it carries more than about 140 nets.
+
+The area behind each inner macro, up to the outer row or the die edge, is a soft placement blockage.
+A cell placed there reaches the band only around the macro's end, a detour that the placer's straight
+wire estimate misses: in the first route a flop there was fed over 1.3 mm of wire and missed setup by
+1.1 ns. Global placement keeps the logic in the band, and repair buffers may still be legalized in
+the channels.
 
 .. list-table::
    :header-rows: 1

@@ -44,3 +44,30 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 0
      - 0 (router and KLayout)
      - 1.328
+   * - :doc:`r04_second_route`
+     - 2d6bff5
+     - GDS, whole sign-off
+     - +0.026
+     - 0
+     - +0.165 slow, +0.059 fast
+     - 0
+     - 0 (router and KLayout)
+     - 1.323
+   * - :doc:`r05_sram_pin_buffers`
+     - 2d6bff5 and the pin buffers
+     - GDS, flow report only
+     - +0.039
+     - 0
+     - +0.103 slow, −0.002 fast
+     - 0
+     - 0 (router)
+     - 1.323
+   * - :doc:`r06_closed_route`
+     - dbce13d
+     - GDS, whole sign-off
+     - +0.051
+     - 0
+     - +0.164 slow, +0.060 fast
+     - 0
+     - 0 (router and KLayout)
+     - 1.324

@@ -7,50 +7,53 @@ max-log SISO on the (7,5) code, and sends the 1,024 decoded bits as 32-bit words
 `sccc_decoder`, on IHP SG13G2 with eight kit SRAMs, clocked at 116 MHz (`clk_core`) with a 50 MHz
 AHB-Lite register slave (`clk_ahb`).
 
-![routed layout](runs/routed_first.png)
+![routed layout](runs/routed_r06.png)
 
-**Status.** Not signed off. The full-size design is routed to GDS (run r03) and a whole sign-off
-run has been made on it: 24 checks pass, DRC and LVS among them, and the misses are listed in `signoff/pending`. The RTL is
-not frozen yet. Placement figures come from commit 90640c7 (run r02), routed figures from the flow
-of commit 07bc270 (run r03); see `runs/index.rst`.
+**Status.** RTL frozen. The block is routed to GDS from a clean checkout by `make signoff` (run r06,
+flow of commit dbce13d), and the whole `signoff` run on it gives SIGNOFF FAIL on one pin: 28 checks pass, DRC and LVS among them, and the only miss, one flop over its capacitance limit by 6%, now stands in `signoff/pending`. The
+kit-update ECO is not started and stands open in `signoff/pending`. Figures below come from run r06
+unless the table names another run; `runs/index.rst` lists every run.
+
+**RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
+Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
+of placement with tie cells, scan flops and macros; at 52% utilization the core is 2,268.00 ×
+1,621.62 um (1.40:1, long side east-west) in a die of 2,283.36 × 1,636.74 um. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | placed: WNS −0.080 ns; routed, sign-off: WNS −1.087 ns, 31 endpoints (open) | r02, r03 |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | met after routing | r03 |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | −0.160 ns slow, −0.088 ns fast at SRAM pins (open) | r03 |
-| Sample input delay (west) | 3.9 ns | constrained; `signoff --early` sdc passes | r02 |
-| Output delay (east) | 3.4 ns | constrained; `signoff --early` sdc passes | r02 |
-| AHB input / output delay (north) | 11 ns / 10 ns | constrained; `signoff --early` sdc passes | r02 |
-| Insertion delay, both clocks | ≤ 2.7 ns | 2.478 ns `clk_core`, 0.50 ns `clk_ahb` at slow, extracted | r03 |
-| Clock skew | ≤ 0.6 ns | 0.817 ns `clk_core` at slow, extracted (open); 0.03 ns `clk_ahb` | r03 |
-| SRAM clock lead | about 0.3 ns | 0.08 to 0.38 ns after routing | r03 |
-| Static IR drop per rail | ≤ 3% | sign-off ir passes, fed over all TopMetal1 pins (feed points open) | r03 |
-| DRC, LVS, antennas | clean | KLayout DRC (main and extra rules), LVS, antennas and router check pass | r03 |
-| Power on the workload | \- | 109.7 mW (estimate from a zero-delay simulation) | r03 |
-| Utilization at placement start | 52% | 51.72% | r02 |
-| Outline | 1.4:1, long side east-west | core 2268.00 × 1621.62 um (1.399:1) | r02 |
-| Cell count | planned 30,000 (sign-off ceiling 60,000 × 1.5) | 68,837 without ABC buffers, 0.974 mm² | r01 |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | sign-off setup slack +0.051 ns at slow (flow report +0.051 ns), both modes | r06 |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | met (slack 6.5 ns at slow) | r06 |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.164 ns slow, +0.060 ns fast | r06 |
+| Sample input delay (west) | 3.9 ns against the mean register clock | met, sign-off `slack` and `sdc` | r06 |
+| Output delay (east) | 3.4 ns against the mean register clock | met, sign-off `slack` and `sdc` | r06 |
+| AHB input / output delay (north) | 11 ns / 10 ns | met, sign-off `slack` and `sdc` | r06 |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.211 ns `clk_core`, 0.483 ns `clk_ahb` at slow, extracted | r06 |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.579 ns `clk_core` (register spread 0.305 ns), 0.034 ns `clk_ahb`, at slow, extracted | r06 |
+| SRAM clock lead | about 0.3 ns | 0.26 to 0.44 ns at slow | r06 |
+| Static IR drop per rail | ≤ 3% | 0.074% (0.88 mV) on each of VDD and VSS, fed at the 360 TopMetal2 crossings per net of the integration notes | r06 |
+| Slew, capacitance, fanout | Liberty limits | one pin over: `u_sample_in.ram0_write_data[59]` drives 319 fF against 300 fF (pending) | r06 |
+| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | r06 |
+| Utilization at placement start | 52% | 51.72% | r04 |
+| Outline | 1.4:1, long side east-west | core 2,268.00 × 1,621.62 um (1.399:1) | r04 |
+| Cell count | planned 30,000 (sign-off ceiling 60,000) | 68,837 logic cells without ABC buffers; 87,552 standard cells (1.324 mm²) after routing | r01, r06 |
+| Power on the workload | \- | 109.0 mW (estimate from a simulation without cell delays) | r06 |
 | `frame_cycles` | ≤ 58,000 | 57,432 | testbench `workload` |
 | ECO: banned cells, cells changed | none left, ≤ 5% | not started | |
 
 ## What is closed and what is open
 
-Closed: the reference model and vectors; the RTL at full size; the testbench (12 runs, bit-exact
-against the model, 17 to 22 s); mutants (26 of 30, and 18 of 20 in control logic); coverage;
-constraints for `func` and `shift`; the flow through placement with scan; `signoff run --early` on
-the placed database; the floorplan and scan check; the project's scan shift, four-state reset and
-clock-tree scripts.
+Closed: the reference model and vectors; the RTL at full size, frozen; the testbench (12 runs,
+bit-exact against the model); mutants and coverage; constraints for `func` and `shift`; the flow from
+synthesis to GDS with scan, the clock tree, routing repair and fill; the whole `signoff` run; the
+project's own checks (scan shift through all eight chains, four-state reset, clock tree at every
+corner and mode, floorplan and scan, feed points), each also run on a bad input by `make
+check-faults`.
 
-Also closed on run r03: routing with no overflow and a clean router check, antennas, LVS, equivalence,
-gate-level simulation of all runs, clocks, power and the grid checks of `signoff`.
-
-Open (`signoff/pending`): setup and hold after routing, slew and capacitance on a few long nets,
-`clk_core` skew after routing (the tree is now built on the routed-layer wire estimate, checked only
-at global route), the IR feed points, RTL freeze and the kit-update ECO. The
-cell count is 2.3 times the plan's; the outline follows the measured area.
+Open (`signoff/pending`): the capacitance of one flop output, and the kit-update ECO. The cell count is 2.3 times the plan's; the outline
+follows the measured area.
 
 ## Layout of the repository
 
@@ -59,12 +62,13 @@ cell count is 2.3 times the plan's; the outline follows the measured area.
 | `rtl/` | SystemVerilog, one module a file; `rtl/sccc_tables_pkg.sv` is generated by `model/gen_tables.py` |
 | `model/` | bit-exact Python model with transmitter and channel; `gen_vectors.py` writes `tests/cases/` |
 | `tb/` | top-level testbench `sccc_tb`; `tb/scan`, `tb/xcheck` for the own checks |
+| `tests/cases/` | vectors from the model, and the bad inputs of `make check-faults` |
 | `constraints/` | SDC: `sccc_func.sdc`, `sccc_shift.sdc` (sign-off modes), `sccc_flow.sdc` (implementation) |
-| `flow/` | ORFS settings and hooks; `flow.mk` (synthesis to placement) |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state reset check, clock-tree measurement |
-| `signoff/` | sign-off configuration `sccc.toml` and the specification's limits `sccc.limits.toml` |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and records |
+| `flow/` | ORFS settings and hooks; `flow.mk` (synthesis to placement), `backend.mk` (clock tree to GDS) |
+| `scripts/` | floorplan and scan check, scan shift simulation, four-state reset check, clock-tree measurement, feed points |
+| `signoff/` | sign-off configuration `sccc.toml`, the specification's limits `sccc.limits.toml`, the generated feed points `sccc.power.toml`, `pending` |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and records, `signoff.csv` |
 
 ## Tools
 
@@ -80,10 +84,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the vectors against the model, runs `signoff` on lock, design, bench, mutants and
-coverage, runs the flow through placement, `signoff run --early` on the placed database, and the
-floorplan and scan check. Other targets: `make vectors`, `make bench`, `make synth`, `make floorplan`,
-`make place`, `make cts`, `make global-route`, `make route`, `make final`, `make scan-shift`,
-`make xcheck`, `make clock-tree CLOCK_TREE_DB=...`. A whole sign-off run on a routed database:
-`signoff run signoff/sccc.toml -D results=FOLDER` (FOLDER holding 6_final.odb and 6_final.gds).
+coverage, runs the flow through placement, `signoff run --early` on the placed database, the
+floorplan and scan check, the feed-point list against the grid, and every own check on its bad input.
+
+The whole level from a clean checkout, about 3.5 hours on 8 cores:
+
+    make signoff
+
+It runs the flow to GDS (`make final`), the whole `signoff run` into `build/signoff/sccc`, the scan
+shift and four-state reset checks and the clock-tree measurement on the routed database, and fails if
+any of them does. Other targets: `make vectors`, `make bench`, `make synth`, `make floorplan`, `make
+place`, `make cts`, `make global-route`, `make detailed-route`, `make route`, `make final`, `make
+scan-shift`, `make xcheck`, `make clock-tree CLOCK_TREE_DB=...`, `make feed-points`, `make
+check-faults`.
 
 `build/` holds every generated file and is never committed.
