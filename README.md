@@ -9,9 +9,12 @@ AHB-Lite register slave (`clk_ahb`).
 
 ![routed layout](runs/routed_r06.png)
 
-**Status.** RTL frozen. The block is routed to GDS from a clean checkout by `make signoff` (run r06,
-flow of commit dbce13d), and the whole `signoff` run on it gives SIGNOFF FAIL on one pin: 28 checks pass, DRC and LVS among them, and the only miss, one flop over its capacitance limit by 6%, now stands in `signoff/pending`. The
-kit-update ECO is not started and stands open in `signoff/pending`. Figures below come from run r06
+**Status.** Not signed off; RTL frozen. The block is routed to GDS by the flow of commit dbce13d
+(run r06, made in stages from the placement on; `make signoff` rebuilds it from a clean checkout, which
+was not timed as one run). The whole `signoff` run on it gives SIGNOFF FAIL on one pin: 28 checks
+pass, DRC and LVS among them, and the only miss, one flop output 6% over its capacitance limit, now
+stands in `signoff/pending`, which makes the verdict OPEN. The kit-update ECO is not started and is
+listed there too. Figures below come from run r06
 unless the table names another run; `runs/index.rst` lists every run.
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
@@ -87,7 +90,7 @@ It checks the vectors against the model, runs `signoff` on lock, design, bench, 
 coverage, runs the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the feed-point list against the grid, and every own check on its bad input.
 
-The whole level from a clean checkout, about 3.5 hours on 8 cores:
+The whole level from a clean checkout (the stages took about 3 hours on 8 cores in runs r04 to r06):
 
     make signoff
 
