@@ -13,7 +13,8 @@ AHB-Lite register slave (`clk_ahb`).
 (run r06, made in stages from the placement on; `make signoff` rebuilds it from a clean checkout, which
 was not timed as one run). The whole `signoff` run on it gives SIGNOFF FAIL on one pin: 28 checks
 pass, DRC and LVS among them, and the only miss, one flop output 6% over its capacitance limit, now
-stands in `signoff/pending`, which makes the verdict OPEN. The kit-update ECO is not started and is
+stands in `signoff/pending`; with it listed, `signoff run --only electrical` gives OPEN. The
+kit-update ECO is not started and is
 listed there too. Figures below come from run r06
 unless the table names another run; `runs/index.rst` lists every run.
 
