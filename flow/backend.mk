@@ -77,11 +77,12 @@ $(DETAILED_ROUTE_ODB): $(FLOW_STAMPS)/detailed-route
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# Repair with extracted parasitics and the changed nets routed again, in two rounds since the
-# rerouted nets can cost the last tens of ps of setup, then fill cells
+# Repair with extracted parasitics and the changed nets routed again, then fill cells. Every round
+# starts from the extraction of the last one's wiring, and the second and third rounds run only
+# where that shows a timing or electrical miss.
 $(ROUTED_ODB): $(FLOW_STAMPS)/route
 	cp $(DETAILED_ROUTE_ODB) $(FLOW_RESULTS)/5_2_route.odb
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract_$$round && \
 	  SCCC_REPAIR_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \

@@ -44,10 +44,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8620
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline comes from the synthesized area: cells, scan flops and macros at 52% of the core
+# The outline is fixed at RTL freeze: 2268.00 x 1621.62 um of core, 1.4:1, which held the
+# synthesized cells, scan flops and macros at 52% at the start of placement, with whole rows
+# and sites of margin. outline.tcl reports the utilization against it.
+export DIE_AREA = 0 0 2283.36 1636.74
+export CORE_AREA = 7.68 7.56 2275.68 1629.18
 export CORE_TARGET_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.4
-export CORE_SPACE_UM = 7.56
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

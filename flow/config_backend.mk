@@ -18,13 +18,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_wire_rc.tcl
 
 # SRAM clock pins are moved to an earlier tree level after the tree is built, so that each
-# A_CLK leads the mean register arrival by this much
-export SRAM_CLOCK_ADVANCE_NS = 0.3
+# A_CLK leads the mean register arrival by this much. The lead adds to the clock skew, which the
+# kit update's wire capacitance raises by about 5%, so it is kept to 0.2 ns (0.3 left 21 ps of
+# the skew limit in run r06).
+export SRAM_CLOCK_ADVANCE_NS = 0.2
 
 # Timing repair after the tree, in the hook, once the port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# The global-route repair reads setup about 0.6 ns pessimistic and keeps the small margin. The
+# repairs after the tree and after routing keep 0.3 ns, which the kit update's wire capacitance
+# costs on the inner SISO's metric paths (forecast on run r06: +0.051 to -0.348 ns).
 export SETUP_SLACK_MARGIN = 0.05
+export SCCC_SETUP_MARGIN = 0.3
 # A hold margin of 0.03 ns left misses of up to 0.16 ns at the SRAM pins after routing (r03)
 export HOLD_SLACK_MARGIN = 0.1
 

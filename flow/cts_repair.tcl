@@ -12,7 +12,8 @@ estimate_parasitics -placement
 # and the smallest buffer
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
 
-# Setup first, then hold at both corners
+# Setup first, with the margin for the kit update, then hold at both corners
+set ::env(SETUP_SLACK_MARGIN) $::env(SCCC_SETUP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -1,4 +1,4 @@
-# Outline from the synthesized area: cells with scan flops, and macros, at the target utilization
+# Utilization at the start of placement in the outline fixed at RTL freeze
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -52,34 +52,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Core of the target utilization and aspect ratio, on the row and site grid
-foreach lib [$db getLibs] {
-  foreach candidate [$lib getSites] {
-    if {[$candidate getName] eq $::env(PLACE_SITE)} {
-      set site $candidate
-    }
-  }
-}
-if {![info exists site]} {
-  utl::error FLW 904 "No site $::env(PLACE_SITE)"
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+# Fixed core
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set placed_area [expr {$cell_area + $tie_area + $scan_area + $macro_area}]
-set core_area [expr {$placed_area / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-
-# Die margin of whole rows and sites
-set margin_x [expr {ceil($::env(CORE_SPACE_UM) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_SPACE_UM) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
 
 set lines {}
 lappend lines [format "cells without ABC buffers  %10.0f um2 (%d flops)" $cell_area $flop_count]
@@ -88,7 +66,7 @@ lappend lines [format "tie cells, one a load      %10.0f um2" $tie_area]
 lappend lines [format "scan flops over plain      %10.0f um2" $scan_area]
 lappend lines [format "macros                     %10.0f um2" $macro_area]
 lappend lines [format "placed at start            %10.0f um2" $placed_area]
-lappend lines [format "core at %.0f%%               %10.0f um2" [expr {$utilization * 100}] $core_area]
+lappend lines [format "core at %.0f%% would be       %10.0f um2" [expr {$utilization * 100}] [expr {$placed_area / $utilization}]]
 lappend lines [format "core %.2f x %.2f um (%.3f:1), utilization %.2f%%" $core_width $core_height \
   [expr {$core_width / $core_height}] [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 lappend lines "die area  $::env(DIE_AREA)"

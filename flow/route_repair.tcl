@@ -50,27 +50,68 @@ foreach net [$block getNets] {
   }
 }
 
+set round 1
+if {[info exists ::env(SCCC_REPAIR_ROUND)]} {
+  set round $::env(SCCC_REPAIR_ROUND)
+}
+
+# A later round repairs only what the extraction of the last round's wiring shows
+if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  utl::info FLW 967 "Round $round: the extracted wiring meets timing and the electrical limits, no repair."
+  exit
+}
+
+# Pins over their slew or capacitance limit on the extracted wiring
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set violating_pins {}
+foreach line [split $violations \n] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} [string map {\\ {}} $name]]]
+    if {[llength $pin] != 1} {
+      error "Cannot find the violating pin $name."
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ni $violating_pins} {
+      lappend violating_pins $iterm
+    }
+  }
+}
+
 # Buffers at the SRAM pins
 # A net between the band and an outer SRAM runs around an inner macro, a detour that the estimates
 # before routing miss. Where the routed wire breaks an SRAM pin's own slew or capacitance limit, a
 # buffer beside the pin takes the wire: it drives the short stub into an input pin, or is the only
-# load of an output pin. repair_design alone left such pins over after the second route. The pins
-# are found on the extracted wiring, before the other repairs.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations [sta::redirect_string_end]
+# load of an output pin. repair_design alone left such pins over after the second route.
+# Elsewhere the net's driver is given the next drive strength, since repair_design estimates the
+# changed nets from placement and missed a 1.47 mm net to both sample RAMs in run r06.
 set macro_pins {}
-foreach line [split $violations \n] {
-  if {[regexp {^\s*(\S+/u_macro/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $pin ni $macro_pins} {
-    lappend macro_pins $pin
+set weak_drivers {}
+foreach iterm $violating_pins {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    continue
+  }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]
+        && [$candidate getInst] ni $weak_drivers} {
+      lappend weak_drivers [$candidate getInst]
+    }
   }
 }
 
-
-# Hold is repaired with buffers of drive 2 and more, as after the tree
+# Hold is repaired with buffers of drive 2 and more, as after the tree. The first round repairs
+# setup up to the margin kept for the kit update, later rounds only what fails, so that they
+# change few nets.
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {$round == 1} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SCCC_SETUP_MARGIN) -repair_tns 100 -verbose
+} else {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # The buffers are made in the database after the timing repair: insert_buffer stops in this
@@ -148,6 +189,25 @@ foreach pin $macro_pins {
   utl::info FLW 965 [format "%s hold slack %.3f ns" $pin [hold_slack $pin]]
 }
 utl::info FLW 966 "Added $added buffers for hold at SRAM pins."
+
+# Next drive strength for the drivers over their limits
+set upsized 0
+foreach inst $weak_drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    continue
+  }
+  foreach stronger {2 4 8 16} {
+    set candidate [[ord::get_db] findMaster ${family}_$stronger]
+    if {$stronger > $drive && $candidate ne "NULL"} {
+      $inst swapMaster $candidate
+      utl::info FLW 968 "[$inst getName] $master to [$candidate getName]"
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 969 "Upsized $upsized of [llength $weak_drivers] drivers over their limits."
 
 detailed_placement
 utl::info FLW 962 "Placement violations [check_placement -verbose]."

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned 30,000 cells; the ceiling allows for synthesis settings
+# Planned cells; synthesis may give up to 1.5 times this
 cells = 60000
 
 [limits]
@@ -70,3 +70,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 58000
+
+# Outline fixed at RTL freeze: 1.4:1, 52% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 3737000
+max = 3737600
