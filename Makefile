@@ -35,6 +35,13 @@ include flow/flow.mk
 # Own checks: scan shift, four-state reset, clock tree
 include scripts/checks.mk
 
+# Kit update: updated views, forecast, banned cells, ECO on the frozen database and its checks
+-include eco/kit.mk
+-include eco/eco.mk
+
+# Hand-off views of the frozen block and its ECO
+-include scripts/views.mk
+
 PLACED_ODB = build/flow/sccc_placed.odb
 
 early: place
