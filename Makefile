@@ -17,15 +17,17 @@ vectors:
 check-vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-# Function checks of the RTL and testbench
+# Function checks of the RTL and testbench, on 6 threads so that they fit beside the flow's 8
+FUNCTION_JOBS ?= 6
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out build/signoff/function
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants -j 6 --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(FUNCTION_JOBS) --out build/signoff/mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(FUNCTION_JOBS) --out build/signoff/coverage
 
 # Physical flow: synthesis, floorplan, placement (flow/flow.mk), then clock tree, routing and
 # GDS (flow/backend.mk when present)
@@ -64,8 +66,23 @@ signoff: final
 	  CLOCK_TREE_SPEF='build/signoff/sccc/parasitics/{corner}.spef' || status=1; \
 	exit $$status
 
-# The README's test command
-ci: check-vectors bench mutants coverage place early check-floorplan feed-points check-faults
+# The README's test command. The function checks run one after another beside the flow through
+# placement, and the checks on the flow's databases follow it, the longest first.
+.PHONY: ci-function ci-layout
+
+ci:
+	$(MAKE) --jobs=2 --output-sync=line ci-function ci-layout
+
+ci-function:
+	$(MAKE) check-vectors
+	$(MAKE) xcheck
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) coverage
+
+ci-layout:
+	$(MAKE) place
+	$(MAKE) check-faults early check-floorplan feed-points
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1810,7 +1810,7 @@ module sccc_tb;
     int counted_early;
     real flip_earliest;
     real flip_latest;
-    watchdog_cycles = 290000;
+    watchdog_cycles = 400000;
     start_run();
 
     // toggles at 1: a short frame and a drop
@@ -1925,6 +1925,47 @@ module sccc_tb;
     if (value !== 32'h1) begin
       fail($sformatf("FRAME_COUNT %0d after one frame", value));
     end
+
+    // a fabric reset in mid-fill, with the frame before it decoding
+    send_frame(2);
+    expect_frame(2);
+    fork
+      begin
+        send_frame(3);
+        expect_frame(3);
+      end
+      begin
+        wait_core(FRAME_SAMPLES / 2);
+        ahb_reset_pulse(ahb_reset_minimum_ns());
+        ahb_begin();
+        ahb_add_read(ADDRESS_CTRL);
+        ahb_add_read(ADDRESS_STATUS);
+        ahb_add_read(ADDRESS_FRAME_COUNT);
+        ahb_execute(1'b1);
+        if (result_rdata[0] !== 32'h0 || result_rdata[1] !== STATUS_BUSY || result_rdata[2] !== 32'h0) begin
+          fail($sformatf("first reads after a fabric reset in mid-fill: CTRL %h, STATUS %h, FRAME_COUNT %h",
+                         result_rdata[0], result_rdata[1], result_rdata[2]));
+        end
+      end
+    join
+
+    // a start with both buffers taken and ENABLE clear is ignored, not dropped
+    send_samples(4, 0, 300, 1'b1, 0);
+    settle_events();
+    check_counts(0, 0, 0, "a frame start after a fabric reset in mid-fill");
+    wait_frames_out(6);
+    settle_events();
+    check_counts(2, 0, 0, "frames filled across a fabric reset");
+    ahb_expect(ADDRESS_EVENTS, EVENT_FRAME_DONE, "frames filled across a fabric reset");
+
+    // once software sets ENABLE, starts are taken again
+    ahb_write(ADDRESS_CTRL, 32'h1);
+    ahb_wait(2);
+    wait_core(6);
+    send_samples(1, 0, 8, 1'b1, 0);
+    send_samples(1, 0, 8, 1'b1, 0);
+    settle_events();
+    check_counts(2, 0, 1, "ENABLE set after a fabric reset in mid-fill");
   endtask
 
   // both resets together from a random start
