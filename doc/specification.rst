@@ -287,7 +287,9 @@ Memories
 
 The read access at slow_1p08V_125C is 6.42 ns for 512 words and 5.15 ns for 256 and 64 words, so
 every wrapper registers ``A_DOUT`` in flops placed at the macro's pins, with no logic in between, and
-a read has a latency of two cycles. Address, data and enables come from registers. The BIST inputs are
+a read has a latency of two cycles. Address, data and enables come from registers. An enable is high
+only in a cycle in which the table above gives its RAM a read or a write, so while no frame is being
+decoded or sent, the fill writes of the sample buffer are the only accesses. The BIST inputs are
 tied off, ``A_DLY`` is tied high and whole-word RAMs tie ``A_BM`` high. The SRAMs' only fast view is
 characterized at −55 C, and it is used at the fast corner.
 
@@ -353,12 +355,13 @@ eight macro clock pins and the flops, with leaves of at most eight sinks, the ki
 
 **Early macro clocks.** At slow_1p08V_125C the SRAMs hold ``A_DIN`` about 1.03 ns, ``A_ADDR`` and
 ``A_BM`` 0.89 ns and the enables 0.42 ns after ``A_CLK``, against about 0.34 ns of clock-to-output
-from a register beside them. Each macro's clock is planned about 0.3 ns ahead of its input and
-``A_DOUT`` registers. This helps the read path and halves the hold that repair must add at the macro
-pins (about 0.4 ns of data-path delay at ``A_DIN``, less at the other pins), for which room is kept
-in the channels. The advance and the spread of the flop arrivals share the 0.6 ns skew limit, about
-0.3 ns each: an advance of 0.5 ns would leave only 0.1 ns for the spread of about 6,000 flops across
-the die. The kit update bans the delay cells, so hold repair uses buffers of drive 2 and more.
+from a register beside them. Each macro's clock is planned about 0.2 ns ahead of its input and
+``A_DOUT`` registers. This helps the read path and reduces the hold that repair must add at the macro
+pins (about 0.5 ns of data-path delay at ``A_DIN``, less at the other pins), for which room is kept
+in the channels. The advance and the spread of the flop arrivals share the 0.6 ns skew limit: an
+advance of 0.5 ns would leave only 0.1 ns for the spread of about 6,000 flops across the die. Run r06
+advanced the macros by 0.3 ns and measured 0.579 ns of skew, and the kit update's wire capacitance
+raises insertion and skew by a few percent, so the frozen block advances them by 0.2 ns. The kit update bans the delay cells, so hold repair uses buffers of drive 2 and more.
 
 Resets
 ------
@@ -400,8 +403,9 @@ scanned cells, which with the 0.79 mm² of macros gave a core of about 2.71 mm²
 The first synthesis measured 0.974 mm² of cells (68,837 cells without ABC buffers, 8,451 flops),
 0.024 mm² of tie cells and 0.123 mm² for the scan flops over plain ones, so the start of placement
 holds 1.911 mm² and the core is 1.911 / 0.52 = 3.674 mm²: 2,268.00 by 1,621.62 um on the site and
-row grids, inside a die of 2,283.36 by 1,636.74 um. ``flow/outline.tcl`` prints this derivation at
-every floorplan.
+row grids, inside a die of 2,283.36 by 1,636.74 um. Since RTL freeze the die and core are fixed in
+``flow/config.mk``, so that a later synthesis cannot move them, and ``flow/outline.tcl`` reports the
+utilization at the start of placement against them.
 
 **RTL freeze.** The RTL is frozen after the first full pass to GDS, with the measured area above: 0.974
 mm² of cells without ABC buffers and 1.911 mm² with tie cells, scan and macros at the start of
@@ -504,3 +508,11 @@ Metal5. A set-up script writes an updated platform copy under ``build/`` from th
 update is taken by an ECO on the frozen routed database with the same targets: no banned cell
 remains, and outline, macros, pins and grid stay frozen, with at most 5% of the other cell instances
 replaced or moved.
+
+The frozen block keeps margin for the update. Timed with 12% more wire capacitance on the
+extracted wiring of run r06, setup at slow went from +0.051 ns to −0.348 ns (an estimate that
+scales the whole extracted capacitance), mostly on the inner SISO's branch-metric and forward-metric
+paths. The repairs after the clock tree and in the first routing round therefore work to a setup
+margin of 0.3 ns, and the macro clock advance is 0.2 ns so that the skew keeps room under its limit.
+Hold repair uses buffers of drive 2 and more throughout, so that no delay cell has to be replaced at
+an SRAM pin.

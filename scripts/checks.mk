@@ -58,6 +58,13 @@ check-faults: scan-shift
 	! cmp -s $(XCHECK_RTL)/sccc_output.sv $(FAULTS)/rtl/sccc_output.sv
 	! $(PYTHON) scripts/xcheck_reset.py --rtl $(FAULTS)/rtl --work $(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
 	grep -q '^RESET X CHECK FAIL' $(FAULTS)/xcheck.log
+	cp -r $(XCHECK_RTL) $(FAULTS)/rtl_enable
+	sed -i -f tests/cases/sram_enable_stuck.sed $(FAULTS)/rtl_enable/sccc_sample_in.sv
+	! cmp -s $(XCHECK_RTL)/sccc_sample_in.sv $(FAULTS)/rtl_enable/sccc_sample_in.sv
+	! $(PYTHON) scripts/xcheck_reset.py --rtl $(FAULTS)/rtl_enable --work $(FAULTS)/xcheck_enable \
+	  > $(FAULTS)/xcheck_enable.log 2>&1
+	grep -q '^RESET X CHECK FAIL' $(FAULTS)/xcheck_enable.log
+	grep -q 'u_smp_ram0 is enabled without an access' $(FAULTS)/xcheck_enable.log
 	sed -f tests/cases/feed_point_moved.sed signoff/sccc.power.toml > $(FAULTS)/power.toml
 	! FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=$(FAULTS)/power.toml FEED_POINTS_CHECK=1 \
 	  openroad -no_splash -python -exit scripts/feed_points.py > $(FAULTS)/feed_points.log 2>&1

@@ -1,4 +1,4 @@
-// Four-state reset check of sccc_decoder: no control output is unknown after both resets
+// Four-state reset check of sccc_decoder: no control output unknown, no RAM enabled without an access
 `timescale 1ns / 1ps
 
 module sccc_xcheck_tb;
@@ -13,6 +13,9 @@ module sccc_xcheck_tb;
 
   localparam int RUN_CORE_CYCLES = 600;
   localparam int STALL_CORE_CYCLES = 100;
+  localparam int FIRST_FRAME_SAMPLES = 24;
+  localparam int SECOND_FRAME_SAMPLES = 8;
+  localparam int FILL_WRITES = (FIRST_FRAME_SAMPLES + SECOND_FRAME_SAMPLES) / 4;
   localparam real CHECK_STEP_NS = 0.5;
   localparam int REPORT_LIMIT = 20;
 
@@ -142,6 +145,37 @@ module sccc_xcheck_tb;
     end
   end
 
+  // RAM enables against the accesses of the specification (Memories). The bench sends no complete
+  // frame, so nothing is decoded or sent, and the only access is a fill write to a sample RAM, one
+  // word every four samples.
+  int idle_enables = 0;
+  int fill_writes = 0;
+
+  task automatic check_enable(input string name, input logic enable, input logic write,
+                              input bit sample_ram);
+    if (enable === 1'b1 && sample_ram && write === 1'b1) begin
+      fill_writes++;
+    end else if (enable === 1'b1) begin
+      idle_enables++;
+      if (idle_enables <= REPORT_LIMIT) begin
+        $display("XCHECK: %s is enabled without an access at %0.1f ns", name, $realtime);
+      end
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (core_checked) begin
+      check_enable("u_smp_ram0", dut.u_smp_ram0.enable, dut.u_smp_ram0.write, 1'b1);
+      check_enable("u_smp_ram1", dut.u_smp_ram1.enable, dut.u_smp_ram1.write, 1'b1);
+      check_enable("u_i2o_ram", dut.u_i2o_ram.enable, dut.u_i2o_ram.write, 1'b0);
+      check_enable("u_o2i_ram", dut.u_o2i_ram.enable, dut.u_o2i_ram.write, 1'b0);
+      check_enable("u_alpha_ram0", dut.u_alpha_ram0.enable, dut.u_alpha_ram0.write, 1'b0);
+      check_enable("u_alpha_ram1", dut.u_alpha_ram1.enable, dut.u_alpha_ram1.write, 1'b0);
+      check_enable("u_beta_ram", dut.u_beta_ram.enable, dut.u_beta_ram.write, 1'b0);
+      check_enable("u_outer_ram", dut.u_outer_ram.enable, dut.u_outer_ram.write, 1'b0);
+    end
+  end
+
   // AHB-Lite master: one transfer, address phase then data phase
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data);
     ahb_hsel <= 1'b1;
@@ -224,19 +258,25 @@ module sccc_xcheck_tb;
       begin
         // the second frame start cuts the first frame short
         repeat (40) @(posedge clk_core);
-        send_samples(24);
+        send_samples(FIRST_FRAME_SAMPLES);
         repeat (4) @(posedge clk_core);
-        send_samples(8);
+        send_samples(SECOND_FRAME_SAMPLES);
       end
     join
 
     repeat (RUN_CORE_CYCLES) @(posedge clk_core);
     $display("XCHECK: %0d core and %0d fabric checks, %0d unknown values, ahb_irq = %b",
              core_checks, fabric_checks, unknown_count, ahb_irq);
+    $display("XCHECK: %0d RAM enables without an access, %0d sample fill writes of %0d",
+             idle_enables, fill_writes, FILL_WRITES);
     if (core_checks == 0 || fabric_checks == 0) begin
       $display("XCHECK FAIL: nothing was checked");
     end else if (unknown_count != 0) begin
-      $display("XCHECK FAIL");
+      $display("XCHECK FAIL: unknown values");
+    end else if (idle_enables != 0) begin
+      $display("XCHECK FAIL: RAM enabled without an access");
+    end else if (fill_writes != FILL_WRITES) begin
+      $display("XCHECK FAIL: sample fill writes");
     end else begin
       $display("XCHECK PASS");
     end
