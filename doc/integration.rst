@@ -1,10 +1,11 @@
 Sikara-SCCC decoder integration notes
 =====================================
 
-The decoder is delivered as one hard block, ``sccc_decoder``, with its GDS, the routed netlist and the
-constraints of its two modes. The chip places it unrotated. These notes give what the chip must
-provide around it: supply straps, clocks, resets, pin access and the scan tester's view. Ports and
-registers are described in the interface document, and the design itself in the specification.
+The decoder is delivered as one hard block, ``sccc_decoder``, with the hand-off views listed below:
+GDS, abstract, timing models, routed netlist, parasitics, the constraints of its two modes and the pin
+order. The chip places it unrotated. These notes give what the chip must provide around it: supply
+straps, clocks, resets, pin access and the scan tester's view. Ports and registers are described in
+the interface document, and the design itself in the specification.
 
 Outline and pins
 ----------------
@@ -28,8 +29,8 @@ Outline and pins
 Signal pins sit on the die edge by interface: the sample input, ``clk_core`` and ``rst_core_n`` on
 the west edge (Metal3), the decoded output on the east edge (Metal3), the AHB-Lite slave and
 ``clk_ahb`` on the north edge between ``u_beta_ram`` and ``u_i2o_ram`` (Metal2), and the scan ports on
-the south edge between ``u_smp_ram1`` and ``u_outer_ram`` (Metal2). The exact positions are in the
-GDS and in the routed database.
+the south edge between ``u_smp_ram1`` and ``u_outer_ram`` (Metal2). The side, layer, position and size
+of every pin are in the pin-order file of the hand-off views (see Pin order).
 
 Power
 -----
@@ -111,3 +112,249 @@ operation.
    * - 7
      - ``clk_ahb``
      - 127
+
+Hand-off views
+--------------
+
+``make views`` writes one set of views for the frozen block and one for its ECO, in
+``build/views/frozen`` and ``build/views/eco``; ``make views-frozen`` and ``make views-eco`` write one
+set each. The databases are ``FROZEN_ODB`` and ``ECO_ODB``, each with the SDC and GDS that its flow
+wrote beside it. A view is made again only when the content of one of its inputs changes, and none
+of them is committed. On run r06 both sets took about five minutes together, on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``sccc_decoder.gds``
+     - Layout with the standard cells and SRAMs
+     - Copy of the flow's final GDS
+   * - ``sccc_decoder.lef``
+     - Abstract: size, signal pins, ``VDD`` and ``VSS`` pins on the TopMetal1 straps (``USE POWER``
+       and ``USE GROUND``), obstructions over the whole block on Metal1 to Metal5
+     - ``write_abstract_lef -bloat_occupied_layers``, with every TopMetal1 strap of the supply
+       wiring added to its net's pin and the obstructions above Metal5 dropped
+   * - ``sccc_decoder_slow.lib``, ``sccc_decoder_typ.lib``, ``sccc_decoder_fast.lib``
+     - Timing model at each corner
+     - ``write_timing_model``, one corner a session (see Timing models)
+   * - ``sccc_decoder.v``
+     - Routed netlist without fill cells
+     - ``write_verilog`` without the physical-only cells
+   * - ``sccc_decoder_slow.spef``, ``sccc_decoder_typ.spef``, ``sccc_decoder_fast.spef``
+     - Parasitics of the routed wiring
+     - OpenRCX, one extraction scaled to each corner (see Parasitics)
+   * - ``sccc_func.sdc``, ``sccc_shift.sdc``
+     - Constraints of each mode in one file that sources no other
+     - The mode's file from ``constraints/`` with every file that it sources written in, the
+       port-budget procedures of the installed ``signoff`` among them
+   * - ``sccc_decoder_pins.csv``
+     - Side, layer, position and size of every pin
+     - From the routed database (see Pin order)
+   * - ``summary.txt``
+     - The source database and its checksum, every file above with its size, and the verdicts of
+       the checks below
+     - ``make``
+
+Each set is checked as it is written. The abstract is read back in a fresh OpenROAD session with the
+technology LEF alone, and its size, pins, pin directions and uses, every pin shape and the layers of
+its obstructions are compared with the database. Each mode's SDC is checked to contain no ``source``
+command, and is read on the routed database with ``::clock_tree_built`` set. ``make views-faults``
+runs the abstract comparison and the ``source`` check on bad inputs from ``tests/cases`` (an abstract
+without ``out_last``, and an SDC with a ``source`` line) and passes only if both fail.
+
+The abstract obstructs Metal1 to Metal5 only. TopMetal1 holds nothing but the supply straps, which
+are pins, so a chip router that may use TopMetal1 must be kept off the block by the chip's own
+settings, because the specification gives that layer to the block's grid.
+
+Pin order
+---------
+
+The flow places the signal pins by interface, from the pin groups of its settings (``PIN_GROUPS`` in
+``flow/config.mk``, placed by ``flow/pin_placement.tcl``). Each group is centred on its span of the
+die edge, in the order of its port patterns with bus bits from 0 up. West and east pins run from
+south to north, north and south pins from west to east. ``sccc_decoder_pins.csv`` is written from the
+routed database, so it gives what the GDS holds. Its columns are the pin, direction, use, side, order
+along the side (from its west or south end), layer, centre from the die's lower left corner
+(``x_um``, ``y_um``) and size. The supply straps touch no edge and are listed with the side ``area``.
+Run r06 has these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Shape (um)
+   * - West
+     - Metal3
+     - 20, ``clk_core`` first
+     - y 710.64 to 798.42
+     - 4.62
+     - 1.0 deep, 0.2 wide
+   * - North
+     - Metal2
+     - 89, ``clk_ahb`` first
+     - x 823.68 to 1,034.88
+     - 2.40
+     - 1.0 deep, 0.2 wide
+   * - East
+     - Metal3
+     - 35, ``out_valid`` first
+     - y 676.20 to 833.28
+     - 4.62
+     - 1.0 deep, 0.2 wide
+   * - South
+     - Metal2
+     - 18, ``scan_en`` first
+     - x 1,100.16 to 1,181.76
+     - 4.80
+     - 1.0 deep, 0.2 wide
+   * - Area
+     - TopMetal1
+     - 45 ``VDD`` and 45 ``VSS`` straps, alternating
+     - x 20.28 to 2,263.08
+     - 25.20
+     - 2.2 wide, 1,622 long
+
+Timing models
+-------------
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` in a session of its own, with only
+that corner's standard-cell and SRAM Liberty loaded. With several corners loaded, every model would
+get the slow corner's clock-to-output. The session reads the routed database, the corner's SPEF and
+the database's own SDC, which holds the implementation constraints (the functional mode with
+``scan_en`` timed as a core input). The clocks are propagated and get no source latency. The driving
+cell that the constraints put on every input is left off ``clk_core`` and ``clk_ahb``, because the
+model would otherwise count it into every arc. The models carry no OCV derate. The ECO's views use
+their own extraction and the updated layer RC of the kit update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Standard cells
+     - SRAMs
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C, their only fast view
+
+A model has setup and hold arcs on the inputs that reach a register (on ``rst_core_n`` setup only,
+since the constraints drop its hold check), clock-to-output arcs on the outputs, and the minimum and
+maximum clock-tree path of each clock. ``test_mode``, held at 0 in these constraints, has no arcs,
+and neither do ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]``, which no logic reads. The frozen views of
+run r06 give these clock-tree paths (rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Pin capacitance at slow
+   * - ``clk_core``
+     - 1.30 to 1.83
+     - 0.87 to 1.23
+     - 0.63 to 0.87
+     - 0.243 pF
+   * - ``clk_ahb``
+     - 0.38 to 0.39
+     - 0.24 to 0.26
+     - 0.17 to 0.18
+     - 0.035 pF
+
+These paths start at the pin with an ideal edge. The insertion delays under Clocks and resets are
+measured without derate too, but with the constraints' ``sg13g2_buf_4`` driving the pin, and on
+``clk_core`` that driver adds about 0.36 ns at slow, since the same database and SPEF give 1.65 to
+2.19 ns with it. In the chip, its own clock driver takes that place.
+
+Port timing
+-----------
+
+The port budgets of the interface document count from the mean register clock, so the models' arcs,
+which count from the clock pin, contain the block's insertion delay. On run r06 the worst arcs of
+each interface are these, with outputs loaded by 10 fF as in the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``smp_*`` (setup, hold)
+     - ``clk_core``
+     - -0.87, 1.03
+     - -0.46, 0.51
+   * - ``out_ready`` (setup, hold)
+     - ``clk_core``
+     - 1.35, 0.70
+     - 0.37, 0.43
+   * - AHB-Lite inputs (setup, hold)
+     - ``clk_ahb``
+     - 1.55, -0.10
+     - 0.57, -0.02
+   * - ``scan_in``, ``scan_en`` (setup, hold)
+     - both
+     - 2.19, 0.97
+     - 0.83, 0.54
+   * - ``rst_core_n`` (setup only)
+     - ``clk_core``
+     - -0.10
+     - -0.25
+   * - ``out_valid``, ``out_data``, ``out_last`` (clock to output)
+     - ``clk_core``
+     - 2.23 to 2.50
+     - 1.02 to 1.11
+   * - AHB-Lite outputs (clock to output)
+     - ``clk_ahb``
+     - 0.88 to 3.14
+     - 0.38 to 1.24
+   * - ``scan_out`` (clock to output)
+     - both
+     - 1.78 to 3.60
+     - 0.71 to 1.46
+
+``ahb_hresetn`` also has arcs to ``clk_core``, where it enters the core's reset synchronizer. The
+sample input's negative setup and 1 ns hold come from the 1.3 to 1.8 ns of clock tree behind the pin.
+They hold when the chip clocks the sending registers with the latency that the port budgets assume
+(see Clocks and resets).
+
+Parasitics
+----------
+
+Each set is extracted once with OpenRCX, in the same way as the flow and sign-off extract. The cut
+resistances come from the technology LEF, and the rules are the kit's for the frozen block and the
+updated rules of the kit update (``make kit``, Metal1 to Metal5 capacitance 12% higher) for the
+ECO. The three files differ only in their ``*C_UNIT`` line, which scales every capacitance of the
+file, to ground and coupling alike, so a reader must honour that line (OpenSTA does). Resistance is
+the same in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``*C_UNIT``
+     - Capacitance
+   * - ``sccc_decoder_slow.spef``
+     - 1.12 PF
+     - 1.12 times the extraction, the maximum RC corner
+   * - ``sccc_decoder_typ.spef``
+     - 1 PF
+     - as extracted
+   * - ``sccc_decoder_fast.spef``
+     - 0.88 PF
+     - 0.88 times the extraction, the minimum RC corner
+
+The ECO's extraction already carries the update's 12% on Metal1 to Metal5, so its slow file has
+about 1.25 times the frozen kit's wire capacitance on those layers.
