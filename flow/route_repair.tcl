@@ -69,7 +69,12 @@ set violations [sta::redirect_string_end]
 set violating_pins {}
 foreach line [split $violations \n] {
   if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} [string map {\\ {}} $name]]]
+    # A bus bit of a macro pin matches as printed, a register named with brackets once escaped
+    set plain [string map {\\ {}} $name]
+    set pin [get_pins -quiet $plain]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $plain]]
+    }
     if {[llength $pin] != 1} {
       error "Cannot find the violating pin $name."
     }
