@@ -120,7 +120,9 @@ Hand-off views
 ``build/views/frozen`` and ``build/views/eco``; ``make views-frozen`` and ``make views-eco`` write one
 set each. The databases are ``FROZEN_ODB`` and ``ECO_ODB``, each with the SDC and GDS that its flow
 wrote beside it. A view is made again only when the content of one of its inputs changes, and none
-of them is committed. On run r06 both sets took about five minutes together, on two threads.
+of them is committed. On run r06 the frozen set took about seven minutes on two threads, five of
+them for the constraints of the two modes. The ECO's set has not been made with this constraint
+step yet.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +149,8 @@ of them is committed. On run r06 both sets took about five minutes together, on 
      - OpenRCX, one extraction scaled to each corner (see Parasitics)
    * - ``sccc_func.sdc``, ``sccc_shift.sdc``
      - Constraints of each mode in one file that sources no other
-     - The mode's file from ``constraints/`` with every file that it sources written in, the
-       port-budget procedures of the installed ``signoff`` among them
+     - ``write_sdc`` after the mode's file from ``constraints/`` is sourced on the routed database
+       (see Constraints)
    * - ``sccc_decoder_pins.csv``
      - Side, layer, position and size of every pin
      - From the routed database (see Pin order)
@@ -159,10 +161,10 @@ of them is committed. On run r06 both sets took about five minutes together, on 
 
 Each set is checked as it is written. The abstract is read back in a fresh OpenROAD session with the
 technology LEF alone, and its size, pins, pin directions and uses, every pin shape and the layers of
-its obstructions are compared with the database. Each mode's SDC is checked to contain no ``source``
-command, and is read on the routed database with ``::clock_tree_built`` set. ``make views-faults``
-runs the abstract comparison and the ``source`` check on bad inputs from ``tests/cases`` (an abstract
-without ``out_last``, and an SDC with a ``source`` line) and passes only if both fail.
+its obstructions are compared with the database. Each mode's SDC is read back and timed as described
+under Constraints. ``make views-faults`` runs the abstract comparison and the SDC check on bad inputs
+from ``tests/cases`` (an abstract without ``out_last``, and an SDC that sources the ``signoff``
+helper) and passes only if both fail, the SDC check on its ``source`` line.
 
 The abstract obstructs Metal1 to Metal5 only. TopMetal1 holds nothing but the supply straps, which
 are pins, so a chip router that may use TopMetal1 must be kept off the block by the chip's own
@@ -358,3 +360,48 @@ the same in all three.
 
 The ECO's extraction already carries the update's 12% on Metal1 to Metal5, so its slow file has
 about 1.25 times the frozen kit's wire capacitance on those layers.
+
+Constraints
+-----------
+
+Each mode's SDC is written by OpenSTA's ``write_sdc``. The writing session reads the routed database
+with the slow and fast Liberty and the set's slow and fast SPEF, sets ``::clock_tree_built``, sources
+the mode's file from ``constraints/`` and propagates the clocks, as the flow does after the clock
+tree. The port budgets count from the mean register clock arrival, which the ``signoff`` helper finds
+when the file is sourced. The written file keeps the result and not the procedure. Every port delay
+is a plain number against one register clock pin (``-reference_pin``), the register nearest the mean
+arrival at both corners. On run r06 these are ``u_outer_siso.outer_ram_address[3]$_DFFE_PP_/CLK``
+for ``clk_core`` and ``u_ahb_regs.drop_count[6]$_DFFE_PN0P_/CLK`` for ``clk_ahb``, in both modes. The
+budgets therefore follow the clock tree at every corner, but the reference pins exist only in the
+routed netlist, so the file serves for timing the netlist with its SPEF and not for the timing
+models.
+
+``write_sdc`` keeps the clocks, their uncertainty and propagation, the drivers and loads, the case
+analysis on ``scan_en`` and ``test_mode``, the derates and every exception. It leaves out the
+comments, so the written reasons for the exceptions (the core reset and the clock-domain crossings)
+stay in the mode files, and the Tcl variables, so the periods appear as numbers. It also writes the
+separate cell and net derates as one early and one late derate, which OpenSTA times the same. None
+of this changes the timing, as the check below shows.
+
+Each written file is checked in a fresh session that has neither the mode files nor the helper. The
+file must contain no ``source`` command and no reference to ``/opt`` or to the environment, or it is
+not read at all. It is then read on the same database and parasitics, and at slow it must give the
+same figures as the writing session, times within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Where
+   * - Constant from case analysis
+     - every port but the clocks
+   * - Arrival time, latest and earliest, by edge and clock
+     - every input and output
+   * - Required time, tightest for setup and for hold, by edge and clock
+     - every output
+   * - Worst setup and hold slack
+     - each clock, and the paths from or to each port bus
+
+On run r06 both modes pass with no difference above 0.0001 ps (160 port constants and 946 port times).
+The worst slacks at slow are the flow's, +0.051 ns setup and +0.164 ns hold on ``clk_core`` in the
+functional mode.

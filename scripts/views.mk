@@ -51,10 +51,10 @@ VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CO
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib)
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
 VIEW_MODE_SDC = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sccc_$(mode).sdc)
+VIEW_SDC_SPEF = $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef
 VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_LIBERTY) $(VIEW_NAME).v $(VIEW_SPEF) \
   $(VIEW_MODE_SDC) $(VIEW_NAME)_pins.csv
-VIEW_CHECKS = $(VIEW_SCRATCH)/abstract_check.txt \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_SCRATCH)/flat_sdc_$(mode).txt $(VIEW_SCRATCH)/sdc_read_$(mode).txt)
+VIEW_CHECKS = $(VIEW_SCRATCH)/abstract_check.txt $(VIEW_MODES:%=$(VIEW_SCRATCH)/sdc_check_%.txt)
 VIEW_LOGS = $(VIEW_SCRATCH)/flow/logs/ihp-sg13g2/sccc/base
 
 views-set: $(VIEW_DIR)/summary.txt
@@ -86,12 +86,15 @@ $(VIEW_CORNERS:%=$(VIEW_STAMPS)/liberty_%): $(VIEW_STAMPS)/liberty_%: \
 	$(call view_stamp,$(VIEW_ODB) $(VIEW_SET_RC) $(VIEW_SCRATCH)/views.sdc $(VIEW_NAME)_$*.spef \
 	  $(VIEW_SCRIPTS)/liberty.tcl)
 
-$(VIEW_STAMPS)/sdc: FORCE
-	$(call view_stamp,$(addprefix $(FLOW_ROOT)/constraints/,sccc_common.sdc sccc_func.sdc sccc_shift.sdc) \
-	  /opt/signoff/sdc.tcl $(VIEW_SCRIPTS)/flatten_sdc.py)
+# The constraints source the signoff helper, so it is an input of the writing session only
+$(VIEW_MODES:%=$(VIEW_STAMPS)/sdc_%): $(VIEW_STAMPS)/sdc_%: $(VIEW_SDC_SPEF) FORCE
+	$(call view_stamp,$(VIEW_ODB) $(VIEW_SDC_SPEF) \
+	  $(addprefix $(FLOW_ROOT)/constraints/,sccc_common.sdc sccc_$*.sdc) /opt/signoff/sdc.tcl \
+	  $(addprefix $(VIEW_SCRIPTS)/,mode_sdc.tcl sdc_timing.tcl))
 
-$(VIEW_MODES:%=$(VIEW_STAMPS)/sdc_read_%): $(VIEW_STAMPS)/sdc_read_%: $(VIEW_DIR)/sccc_%.sdc FORCE
-	$(call view_stamp,$(VIEW_ODB) $(VIEW_DIR)/sccc_$*.sdc $(VIEW_SCRIPTS)/sdc_read.tcl)
+$(VIEW_MODES:%=$(VIEW_STAMPS)/sdc_check_%): $(VIEW_STAMPS)/sdc_check_%: $(VIEW_DIR)/sccc_%.sdc FORCE
+	$(call view_stamp,$(VIEW_ODB) $(VIEW_SDC_SPEF) $(VIEW_DIR)/sccc_$*.sdc \
+	  $(VIEW_SCRATCH)/sdc_timing_$*.tsv $(addprefix $(VIEW_SCRIPTS)/,sdc_check.tcl sdc_timing.tcl))
 
 # GDS as the flow streamed it
 $(VIEW_NAME).gds: $(VIEW_STAMPS)/gds
@@ -135,19 +138,21 @@ $(VIEW_LIBERTY): $(VIEW_NAME)_%.lib: $(VIEW_STAMPS)/liberty_%
 	  $(VIEW_ORFS) RUN_SCRIPT=$(VIEW_SCRIPTS)/liberty.tcl RUN_LOG_NAME_STEM=liberty_$*
 	test -s $@
 
-# Constraints by mode, each flattened into one file and read on the database without the rest
-$(VIEW_MODE_SDC): $(VIEW_DIR)/sccc_%.sdc: $(VIEW_STAMPS)/sdc
-	$(PYTHON) $(VIEW_SCRIPTS)/flatten_sdc.py constraints/sccc_$*.sdc $@
-
-$(VIEW_MODES:%=$(VIEW_SCRATCH)/flat_sdc_%.txt): $(VIEW_SCRATCH)/flat_sdc_%.txt: $(VIEW_DIR)/sccc_%.sdc
-	mkdir -p $(@D)
-	$(PYTHON) $(VIEW_SCRIPTS)/flatten_sdc.py --check $< > $@.new
+# Constraints by mode, written by write_sdc after the mode's file is sourced on the database with
+# its parasitics, then read back alone and compared at slow
+$(VIEW_MODE_SDC): $(VIEW_DIR)/sccc_%.sdc: $(VIEW_STAMPS)/sdc_%
+	mkdir -p $(VIEW_SCRATCH)
+	VIEWS_ODB=$(abspath $(VIEW_ODB)) VIEWS_SPEF_STEM=$(abspath $(VIEW_NAME)) \
+	  VIEWS_CONSTRAINTS=$(FLOW_ROOT)/constraints/sccc_$*.sdc VIEWS_SDC=$(abspath $@).new \
+	  VIEWS_TIMING=$(abspath $(VIEW_SCRATCH))/sdc_timing_$*.tsv \
+	  $(VIEW_ORFS) RUN_SCRIPT=$(VIEW_SCRIPTS)/mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$*
 	mv $@.new $@
 
-$(VIEW_MODES:%=$(VIEW_SCRATCH)/sdc_read_%.txt): $(VIEW_SCRATCH)/sdc_read_%.txt: $(VIEW_STAMPS)/sdc_read_%
-	VIEWS_ODB=$(abspath $(VIEW_ODB)) VIEWS_SDC=$(abspath $(VIEW_DIR))/sccc_$*.sdc \
-	  $(VIEW_ORFS) RUN_SCRIPT=$(VIEW_SCRIPTS)/sdc_read.tcl RUN_LOG_NAME_STEM=sdc_read_$*
-	grep '^SDC READ PASS' $(VIEW_LOGS)/sdc_read_$*.log > $@
+$(VIEW_MODES:%=$(VIEW_SCRATCH)/sdc_check_%.txt): $(VIEW_SCRATCH)/sdc_check_%.txt: $(VIEW_STAMPS)/sdc_check_%
+	VIEWS_ODB=$(abspath $(VIEW_ODB)) VIEWS_SPEF_STEM=$(abspath $(VIEW_NAME)) \
+	  VIEWS_SDC=$(abspath $(VIEW_DIR))/sccc_$*.sdc VIEWS_TIMING=$(abspath $(VIEW_SCRATCH))/sdc_timing_$*.tsv \
+	  $(VIEW_ORFS) RUN_SCRIPT=$(VIEW_SCRIPTS)/sdc_check.tcl RUN_LOG_NAME_STEM=sdc_check_$*
+	grep '^SDC CHECK PASS' $(VIEW_LOGS)/sdc_check_$*.log > $@
 
 # What was written, with sizes, and the checks' verdicts
 $(VIEW_DIR)/summary.txt: $(VIEW_FILES) $(VIEW_CHECKS)
@@ -178,6 +183,13 @@ views-faults: views-frozen
 	  > $(VIEWS_FAULTS)/abstract_check.log 2>&1
 	grep -q '^ABSTRACT CHECK FAIL' $(VIEWS_FAULTS)/abstract_check.log
 	sed -f tests/cases/sdc_source_left.sed $(VIEWS_WORK)/frozen/sccc_func.sdc > $(VIEWS_FAULTS)/sccc_func.sdc
-	! $(PYTHON) scripts/views/flatten_sdc.py --check $(VIEWS_FAULTS)/sccc_func.sdc > $(VIEWS_FAULTS)/flat_sdc.log 2>&1
-	grep -q '^FLAT SDC FAIL' $(VIEWS_FAULTS)/flat_sdc.log
+	! cmp -s $(VIEWS_WORK)/frozen/sccc_func.sdc $(VIEWS_FAULTS)/sccc_func.sdc
+	! VIEWS_ODB=$(abspath $(FROZEN_ODB)) VIEWS_SPEF_STEM=$(abspath $(VIEWS_WORK))/frozen/sccc_decoder \
+	  VIEWS_SDC=$(abspath $(VIEWS_FAULTS))/sccc_func.sdc \
+	  VIEWS_TIMING=$(abspath $(VIEWS_WORK))/frozen/work/sdc_timing_func.tsv \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+	  WORK_HOME=$(abspath $(VIEWS_FAULTS))/flow NUM_CORES=1 run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/views/sdc_check.tcl RUN_LOG_NAME_STEM=sdc_check \
+	  > $(VIEWS_FAULTS)/sdc_check.log 2>&1
+	grep -q '^SDC CHECK FAIL: .* does not stand alone' $(VIEWS_FAULTS)/sdc_check.log
 	@echo "view checks failed on every bad input"

@@ -1,2 +1,2 @@
-# Bad flattened SDC: a source line left in after the header
+# Bad hand-off SDC: the signoff helper sourced after the first line
 1a source /opt/signoff/sdc.tcl
