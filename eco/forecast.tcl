@@ -1,6 +1,7 @@
 # Timing of a routed database with the installed and the updated wire capacitance
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root eco replacement_map.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -40,77 +41,6 @@ proc record {stream args} {
   flush $stream
 }
 
-# Liberty function as a Tcl expression over the array named values
-proc function_expression {function} {
-  if {![regexp {^[A-Za-z0-9_!*+() ]+$} $function]} {
-    error "function $function has operators that the map check does not read"
-  }
-  set expression [string map {* " && " + " || "} $function]
-  return [regsub -all {([A-Za-z][A-Za-z0-9_]*)} $expression {$values(\1)}]
-}
-
-proc output_function {cell} {
-  set found {}
-  foreach pin [get_lib_pins -quiet */$cell/*] {
-    if {[get_property $pin direction] eq "output"} {
-      lappend found [list [get_property $pin name] [$pin function]]
-    }
-  }
-  # One entry for each corner's library, which must agree
-  set found [lsort -unique $found]
-  if {[llength $found] != 1} {
-    error "$cell has no single output pin and function: $found"
-  }
-  return [lindex $found 0]
-}
-
-# Every input assignment of the banned cell against its replacement, wired as the map says
-proc check_replacement {old new wiring} {
-  lassign [output_function $old] old_output old_function
-  lassign [output_function $new] new_output new_function
-  set inputs [lsort -unique [regexp -all -inline {[A-Za-z][A-Za-z0-9_]*} $old_function]]
-  set old_expression [function_expression $old_function]
-  set new_expression [function_expression $new_function]
-  for {set code 0} {$code < (1 << [llength $inputs])} {incr code} {
-    array unset values
-    set bit 0
-    foreach input $inputs {
-      set old_value($input) [expr {($code >> $bit) & 1}]
-      incr bit
-    }
-    array set values [array get old_value]
-    set expected [expr $old_expression]
-    array unset values
-    dict for {new_pin old_pin} $wiring {
-      if {$new_pin ne $new_output} {
-        set values($new_pin) $old_value($old_pin)
-      }
-    }
-    if {[expr $new_expression] != $expected} {
-      error "$new does not replace $old: inputs [array get old_value]"
-    }
-  }
-}
-
-# Replacement of each banned master: the new master, a swap or a new instance, and each new
-# pin with the old pin whose net it takes
-proc replacement_map {} {
-  set map {}
-  foreach {old new} {sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_2} {
-    dict set map $old [list $new swap {A A}]
-  }
-  foreach old {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-    dict set map $old [list sg13g2_buf_2 swap {A A}]
-  }
-  # a21oi: !(A1&A2 | B1), with B1 on both inputs of the second pair
-  foreach old {sg13g2_a21oi_1 sg13g2_a21oi_2} {
-    dict set map $old [list sg13g2_a22oi_1 rewire {A1 A1 A2 A2 B1 B1 B2 B1}]
-  }
-  # o21ai: !((A1|A2) & B1) = !(A1&B1 | A2&B1)
-  dict set map sg13g2_o21ai_1 [list sg13g2_a22oi_1 rewire {A1 A1 A2 B1 B1 A2 B2 B1}]
-  return $map
-}
-
 proc sta_pin {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set pin [sta::find_pin $name]
@@ -118,107 +48,6 @@ proc sta_pin {iterm} {
     error "no timing pin $name"
   }
   return $pin
-}
-
-proc checked_map {banned log} {
-  set map [replacement_map]
-  foreach old $banned {
-    if {![dict exists $map $old]} {
-      error "no replacement for the banned cell $old"
-    }
-    lassign [dict get $map $old] new kind wiring
-    lassign [output_function $old] old_output
-    lassign [output_function $new] new_output
-    dict set wiring $new_output $old_output
-    dict set map $old [list $new $kind $wiring]
-    check_replacement $old $new $wiring
-    record $log map $old $new $wiring
-  }
-  return $map
-}
-
-proc map_banned {banned map} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set clock_nets {}
-  foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-  }
-
-  # Old pins whose node in the extracted parasitics goes to another pin of the replacement: the
-  # first new pin on its net, where no new pin of the same name takes it
-  set pin_renames {}
-  dict for {old entry} $map {
-    lassign $entry new kind wiring
-    set renames {}
-    foreach from [lsort -unique [dict values $wiring]] {
-      if {[dict exists $wiring $from] && [dict get $wiring $from] eq $from} {
-        continue
-      }
-      dict for {pin source} $wiring {
-        if {$source eq $from} {
-          lappend renames $from $pin
-          break
-        }
-      }
-    }
-    dict set pin_renames $old $renames
-  }
-
-  set counts {}
-  set on_clock 0
-  set renamed {}
-  foreach inst [$block getInsts] {
-    set old [[$inst getMaster] getName]
-    if {$old ni $banned} {
-      continue
-    }
-    lassign [dict get $map $old] new kind wiring
-    set master [$db findMaster $new]
-    if {$master eq "NULL"} {
-      error "no master $new"
-    }
-    dict incr counts $old
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
-        incr on_clock
-        break
-      }
-    }
-
-    if {$kind eq "swap"} {
-      if {![$inst swapMaster $master]} {
-        error "cannot swap [$inst getName] to $new"
-      }
-      continue
-    }
-
-    # A new instance under the old name, so that the extracted parasitics still find its pins
-    set name [$inst getName]
-    if {[llength [dict get $pin_renames $old]]} {
-      dict set renamed $name [dict get $pin_renames $old]
-    }
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-    odb::dbInst_destroy $inst
-    set replacement [odb::dbInst_create $block $master $name]
-    $replacement setOrient $orient
-    $replacement setLocation {*}$location
-    $replacement setPlacementStatus PLACED
-    dict for {pin from} $wiring {
-      set net [dict get $nets $from]
-      if {$net eq "NULL"} {
-        error "$name/$from is not connected"
-      }
-      [$replacement findITerm $pin] connect $net
-    }
-  }
-  return [list $counts $on_clock $renamed]
 }
 
 proc spef_scale {spef} {
@@ -231,31 +60,59 @@ proc spef_scale {spef} {
   return $scale
 }
 
-# Extracted parasitics with the pins of rewired instances renamed, at the scales of the flow's
-# corner files beside them
-proc renamed_parasitics {spef renamed out} {
+# Extracted parasitics with the nodes of moved pins put on their new pins, at the scales of the
+# flow's corner files beside them. The input cell of a split gets a name map entry of its own; its
+# pins take the nodes of the old pins where the wires ended, a short way from its place.
+proc renamed_parasitics {spef moved_pins out} {
   set stream [open $spef]
   set lines [split [read $stream] \n]
   close $stream
 
   # Instance names of the name map, without the SPEF escapes
   set index {}
+  set numbers {}
+  set last_entry 0
+  set line_number 0
   foreach line $lines {
     if {[string match "\*D_NET *" $line]} {
       break
     }
-    if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
-      set name [string map {\\ {}} $name]
-      if {[dict exists $renamed $name]} {
-        foreach {from to} [dict get $renamed $name] {
-          dict set index $number:$from $to
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> number raw_name]} {
+      set last_entry $line_number
+      set name [string map {\\ {}} $raw_name]
+      dict set numbers $raw_name $number
+      if {[dict exists $moved_pins $name]} {
+        foreach {from inst pin} [dict get $moved_pins $name] {
+          dict set index $number:$from [list $inst $pin $raw_name]
         }
       }
     }
+    incr line_number
   }
-  if {[dict size $index] == 0 && [dict size $renamed]} {
+  if {[dict size $index] == 0 && [dict size $moved_pins]} {
     error "none of the rewired instances is in the name map of $spef"
   }
+
+  # Name map entries of the new instances, named as in the database
+  set next [expr {[tcl::mathfunc::max {*}[dict values $numbers]] + 1}]
+  set added {}
+  set targets {}
+  dict for {key target} $index {
+    lassign $target inst pin raw_name
+    set number [lindex [split $key :] 0]
+    set old_name [string map {\\ {}} $raw_name]
+    if {$inst ne $old_name} {
+      set raw_inst $raw_name[string range $inst [string length $old_name] end]
+      if {![dict exists $numbers $raw_inst]} {
+        dict set numbers $raw_inst $next
+        lappend added "*$next $raw_inst"
+        incr next
+      }
+      set number [dict get $numbers $raw_inst]
+    }
+    dict set targets $key *$number:$pin
+  }
+  set lines [linsert $lines [expr {$last_entry + 1}] {*}$added]
   set pins [lsort -unique [lmap key [dict keys $index] {lindex [split $key :] 1}]]
 
   set changed 0
@@ -269,13 +126,14 @@ proc renamed_parasitics {spef renamed out} {
       }
     }
     if {$candidate} {
-      foreach {token number pin} [regexp -all -inline {\*([0-9]+):([A-Za-z0-9_]+)} $line] {
-        if {[dict exists $index $number:$pin]} {
-          set line [regsub "\\*$number:$pin\\M" $line "*$number:\x01[dict get $index $number:$pin]"]
+      set spans [regexp -all -inline -indices {\*[0-9]+:[A-Za-z0-9_]+\M} $line]
+      foreach span [lreverse $spans] {
+        set key [string range $line [expr {[lindex $span 0] + 1}] [lindex $span 1]]
+        if {[dict exists $targets $key]} {
+          set line [string replace $line {*}$span [dict get $targets $key]]
           incr changed
         }
       }
-      set line [string map [list \x01 {}] $line]
     }
     lappend output $line
   }
@@ -289,7 +147,7 @@ proc renamed_parasitics {spef renamed out} {
   set stream [open $out w]
   puts -nonewline $stream $text
   close $stream
-  return $changed
+  return [list $changed [llength $added]]
 }
 
 # Names that scripts/clock_tree.tcl expects for its three corners
@@ -350,11 +208,22 @@ proc time_database {} {
   record $stream inputs $database $sdc $rules
 
   # Replacements checked against the Liberty functions before any timing
-  if {$map} {
+  if {$map ni {0 1 timing}} {
+    error "FORECAST_MAP is $map, not 0, 1 or timing"
+  }
+  if {$map ne "0"} {
     set list [open [setting FORECAST_BANNED]]
     set banned [split [string trim [read $list]] \n]
     close $list
-    set replacements [checked_map $banned $stream]
+    set replacements [checked_replacements $banned]
+    dict for {old entry} $replacements {
+      lassign [dict get $entry single] new kind wiring
+      record $stream map $old $new $wiring
+      if {$map eq "timing" && [dict exists $entry split]} {
+        lassign [dict get $entry split] first first_wiring gate gate_wiring
+        record $stream map $old $first+$gate [list $first_wiring $gate_wiring]
+      }
+    }
   }
 
   # Extraction as in the flow: cut resistances from the technology LEF, 1.12 and 0.88 corners
@@ -381,20 +250,48 @@ proc time_database {} {
   }
 
   set variants frozen
-  if {$map} {
+  if {$map ne "0"} {
     lappend variants mapped
   }
   foreach variant $variants {
     if {$variant eq "mapped"} {
-      lassign [map_banned $banned $replacements] counts on_clock renamed
+      set on_clock {}
+      foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+          if {[[[$iterm getInst] getMaster] getName] in $banned} {
+            dict set on_clock [[$iterm getInst] getName] 1
+          }
+        }
+      }
+      record $stream mapped_on_clock [dict size $on_clock]
+
+      # Splits chosen from the timing of the frozen cells on this extraction
+      set splits {}
+      if {$map eq "timing"} {
+        set split_slack [setting FORECAST_SPLIT_SLACK]
+        set choices [open $work/split_choices.txt w]
+        puts $choices "instance master B1_slack worst_A_slack choice"
+        set splits [split_choices $banned $replacements $split_slack $choices]
+        close $choices
+        record $stream split_slack $split_slack
+      }
+      lassign [replace_banned_cells $banned $replacements $splits] counts moved_pins new_nets
       record $stream mapped $counts
-      record $stream mapped_on_clock $on_clock
       set mapped_work [file normalize [setting FORECAST_MAPPED_OUT]]
       file mkdir $mapped_work
-      set changed [renamed_parasitics $work/sccc.spef $renamed $mapped_work/sccc.spef]
-      record $stream renamed_nodes [dict size $renamed] $changed
+      lassign [renamed_parasitics $work/sccc.spef $moved_pins $mapped_work/sccc.spef] changed added
+      record $stream renamed_nodes [dict size $moved_pins] $changed $added
+      # The nets between the two cells of a split have no wires, so they are estimated from
+      # placement with the updated layer RC. A single net's estimate crashes unless a full
+      # estimate has run first; read_spef then replaces it on every other net.
+      source [setting FORECAST_LAYER_RC]
+      estimate_parasitics -placement
       read_routed $mapped_work/sccc.spef
       corner_links $mapped_work
+      foreach name $new_nets {
+        est::estimate_parasitic_net [sta::find_net $name]
+      }
+      record $stream estimated_nets [llength $new_nets]
 
       # The mapped netlist for the clock-tree measurement only; its wiring is the frozen one
       write_db $mapped_work/sccc.odb
@@ -467,6 +364,8 @@ proc report_forecast {} {
         map { lappend replacements [lrange $record 1 end] }
         mapped { set mapped [lindex $record 1] }
         renamed_nodes { set renamed_nodes [lrange $record 1 end] }
+        split_slack { set split_slack [lindex $record 1] }
+        estimated_nets { set estimated_nets [lindex $record 1] }
       }
     }
   }
@@ -493,10 +392,20 @@ proc report_forecast {} {
     puts "Banned cells mapped in memory on the updated RC, each checked against the Liberty functions:"
     foreach replacement $replacements {
       lassign $replacement old new wiring
-      set count [expr {[dict exists $mapped $old] ? [dict get $mapped $old] : 0}]
-      puts [format "  %-22s %6d to %-16s %s" $old $count $new [join [lmap {pin from} $wiring {string cat $pin = $from}] {, }]]
+      set count [expr {[dict exists $mapped "$old $new"] ? [dict get $mapped "$old $new"] : 0}]
+      if {[string match *+* $new]} {
+        set pins [join [lmap part $wiring {join [lmap {pin from} $part {string cat $pin = $from}] {, }}] { then }]
+      } else {
+        set pins [join [lmap {pin from} $wiring {string cat $pin = $from}] {, }]
+      }
+      puts [format "  %-22s %6d to %-30s %s" $old $count $new $pins]
     }
-    puts "  [lindex $renamed_nodes 1] parasitic nodes of [lindex $renamed_nodes 0] rewired instances renamed to their new pins"
+    if {[info exists split_slack]} {
+      puts "  Split where the a22oi leaves an input under $split_slack ns and the split does better;\
+        $estimated_nets nets between the two cells estimated from placement"
+    }
+    lassign $renamed_nodes instances nodes added
+    puts "  $nodes parasitic nodes of $instances rewired instances moved to their new pins, $added new name map entries"
   }
   puts ""
 

@@ -24,15 +24,22 @@ kit: $(KIT_FILES)
 $(KIT_FILES) &: eco/kit_setup.py eco/kit.mk
 	$(PYTHON) eco/kit_setup.py --out $(KIT_DIR) --scale $(KIT_CAPACITANCE_SCALE) --banned $(KIT_BANNED)
 
-# Forecast: one extraction with the installed rules and one with the updated, timed in parallel
-# sessions of two threads, then the clock trees measured on each. A clock-tree FAIL over a limit
-# is a forecast figure here; a clock-tree session that does not finish fails the report.
+# Forecast: one extraction with the installed rules and one with the updated, timed in two parallel
+# sessions of FORECAST_THREADS threads, then the clock trees measured on each. A clock-tree FAIL over
+# a limit is a forecast figure here; a clock-tree session that does not finish fails the report.
 FORECAST_DB ?= $(FROZEN_ODB)
 FORECAST_SDC ?= $(basename $(FORECAST_DB)).sdc
 FORECAST_WORK ?= build/forecast
+FORECAST_THREADS ?= 2
+
+# Banned cells in the updated column: 0 none, 1 every a21oi and o21ai to a22oi_1, timing a22oi_1
+# or a split into two gates for each instance, from its input slacks
 FORECAST_MAP ?= 1
+FORECAST_SPLIT_SLACK ?= 0.6
 FORECAST_SESSION = FORECAST_STEP=time FORECAST_DB=$(FORECAST_DB) FORECAST_SDC=$(FORECAST_SDC) \
-  FORECAST_BANNED=$(KIT_DIR)/dont_use.txt openroad -no_splash -threads 2 -exit eco/forecast.tcl
+  FORECAST_BANNED=$(KIT_DIR)/dont_use.txt FORECAST_LAYER_RC=$(KIT_DIR)/setRC.tcl \
+  FORECAST_SPLIT_SLACK=$(FORECAST_SPLIT_SLACK) \
+  openroad -no_splash -threads $(FORECAST_THREADS) -exit eco/forecast.tcl
 
 forecast: $(KIT_FILES)
 	rm -rf $(FORECAST_WORK) && mkdir -p $(FORECAST_WORK)/installed $(FORECAST_WORK)/updated
@@ -43,7 +50,7 @@ forecast: $(KIT_FILES)
 	  $(FORECAST_SESSION) > $(FORECAST_WORK)/updated/session.log 2>&1 & updated=$$!; \
 	status=0; wait $$installed || status=1; wait $$updated || status=1; \
 	grep -h '^FORECAST FAIL' $(FORECAST_WORK)/*/session.log; exit $$status
-	for rc in installed updated $(if $(filter 1,$(FORECAST_MAP)),mapped); do \
+	for rc in installed updated $(if $(filter-out 0,$(FORECAST_MAP)),mapped); do \
 	  database=$(FORECAST_DB); test $$rc != mapped || database=$(FORECAST_WORK)/mapped/sccc.odb; \
 	  CLOCK_TREE_DB=$$database CLOCK_TREE_SPEF=$(abspath $(FORECAST_WORK))/$$rc/sccc_{corner}.spef \
 	    CLOCK_TREE_MODES=func:$(abspath constraints/sccc_func.sdc) CLOCK_TREE_WORK=$(FORECAST_WORK)/$$rc/clock_tree \

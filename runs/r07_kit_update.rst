@@ -218,3 +218,77 @@ both checks, since its replacements keep the names and places. It is not a legal
 the checks do not judge legality. ``signoff validate signoff/sccc_eco.toml`` accepted the ECO's
 sign-off configuration, and ``signoff run signoff/sccc_eco.toml --only lock`` passed. No other
 sign-off check was run on it, because the ECO database does not exist yet.
+
+Timing-driven replacement map
+-----------------------------
+
+Mapping every ``sg13g2_a21oi`` and ``sg13g2_o21ai`` to ``sg13g2_a22oi_1`` puts B1, the fast input of
+both families, on a series pair of the new cell. In the slow Liberty (middle table entry) B1 of
+``sg13g2_a21oi_1`` falls in 0.272 ns and B1 of ``sg13g2_a22oi_1`` in 0.397 ns, and the ``o21ai``
+map raises B1's rise from 0.325 ns to 0.495 to 0.510 ns. The A inputs keep their delay. A second
+map, the split, keeps B1 on a single gate: ``a21oi`` becomes ``sg13g2_and2_1`` into
+``sg13g2_nor2_1`` (``sg13g2_nor2_2`` for ``sg13g2_a21oi_2``) and ``o21ai`` becomes
+``sg13g2_or2_1`` into ``sg13g2_nand2_1``. The A inputs then pass one more gate, about 0.3 ns.
+
+``FORECAST_MAP=timing`` chooses for each instance from the setup slack of its pins on the updated
+extraction, before anything is replaced. We estimate the worst slack after each choice (the
+a22oi costs B1 0.13 ns on ``a21oi`` and 0.18 ns on ``o21ai``, the split costs the A inputs
+0.3 ns), and split where the a22oi would leave the instance under ``FORECAST_SPLIT_SLACK``
+(0.6 ns) and the split does better. The threshold is well above zero because a path pays at every
+replaced stage. The output gate of a split keeps the instance name and place, and the ``and2`` or
+``or2`` (``NAME_input``) is placed at its right, overlapping its neighbour. The extracted nodes of
+the old pins go to the new pins, and the 2,889 nets between the two cells, which have no wires,
+are estimated from placement with the updated layer RC. Every map was compared with the Liberty
+function of the cell it replaces over every input. In a separate test session the check rejected a
+wrong split (``and2`` into ``nand2`` for ``o21ai``).
+
+Both runs used the candidate frozen database of the clean run (``6_final.odb`` and ``.sdc`` of
+``/var/cache/sccc-resume``) and the kit of ``/var/cache/sccc-fc/kit``, with one thread for each
+session (``make forecast FORECAST_THREADS=1`` with ``FORECAST_MAP=timing`` and then ``1``). They
+took 5.2 and 4.5 minutes. The a22oi column repeats the earlier plain forecast of this database
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate frozen database
+     - Installed RC
+     - Updated RC
+     - Updated, a22oi map
+     - Updated, timing map
+   * - Setup WNS at slow (ns)
+     - +0.188
+     - −0.162
+     - −0.931
+     - −0.392
+   * - Setup TNS at slow (ns)
+     - 0
+     - −1.80
+     - −1,090.4
+     - −65.7
+   * - Failing setup endpoints at slow
+     - 0
+     - 51
+     - 3,222
+     - 620
+   * - Hold WNS at fast (ns)
+     - +0.075
+     - +0.090
+     - +0.031
+     - +0.031
+   * - ``clk_core`` skew at slow (ns)
+     - 0.525
+     - 0.540
+     - 0.538
+     - 0.538
+
+The timing map splits 2,889 instances: 2,680 ``sg13g2_o21ai_1``, 135 ``sg13g2_a21oi_1`` and 74
+``sg13g2_a21oi_2``. It adds 2,889 cells, which the ECO must legalize beside their gates, and they
+are new cells rather than changes to the 5% of other cells. In a session of the updated extraction alone, a threshold of 1.0 ns split 3,219
+instances and gave the same WNS (−0.392 ns, TNS −64.2 ns, 607 endpoints), so we kept 0.6 ns.
+
+The worst path left, from ``shuffle_select`` to ``current`` in the inner SISO's forward array,
+runs through a chain of 13 ``o21ai`` replacements whose A inputs are as late as B1, so neither
+map helps there. One of them drives 0.06 pF and takes 0.66 ns as ``sg13g2_a22oi_1``, which the
+repair can resize. Neither column was legalized, routed or repaired, so these are forecasts on the
+frozen wiring. Hold was timed on both maps at both corners, and the worst hold in each is at an SRAM input.
