@@ -31,6 +31,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # costs on the inner SISO's metric paths (forecast on run r06: +0.051 to -0.348 ns).
 export SETUP_SLACK_MARGIN = 0.05
 export SCCC_SETUP_MARGIN = 0.3
+# The metal fill after the route repair adds wire capacitance that the repair's extraction does not
+# see: in run r08 an SRAM data output met its 64 fF limit there and read 64.86 fF at sign-off, with
+# fill. The repair's electrical check therefore reads the slow corner's wire capacitance 5% high.
+export SCCC_FILL_CAP_MARGIN = 1.05
 # A hold margin of 0.03 ns left misses of up to 0.16 ns at the SRAM pins after routing (r03)
 export HOLD_SLACK_MARGIN = 0.1
 

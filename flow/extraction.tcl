@@ -3,6 +3,8 @@
 # The platform's RC script sets the cut resistances to a tenth of the technology LEF's, so they are
 # set back before extraction. Capacitance is taken 12% high at the slow corner and 12% low at the
 # fast one, the maximum and minimum RC of the specification's corners, by the SPEF's unit.
+# Where SCCC_FILL_CAP_MARGIN is set, a third file takes the slow corner's wire capacitance that
+# factor higher still, for the electrical check of the route repair (see route_repair.tcl).
 # Extraction rewrites the routed wires in memory, so a session that extracts must not write the
 # database or route again.
 
@@ -28,7 +30,11 @@ proc extract_routed {spef} {
   set stream [open $spef]
   set text [read $stream]
   close $stream
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scales {slow 1.12 fast 0.88}
+  if {[info exists ::env(SCCC_FILL_CAP_MARGIN)]} {
+    lappend scales slow_fill [expr {1.12 * $::env(SCCC_FILL_CAP_MARGIN)}]
+  }
+  foreach {corner scale} $scales {
     set stream [open [file rootname $spef]_$corner.spef w]
     puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $stream

@@ -17,9 +17,28 @@ if {[info exists ::env(SCCC_REPAIR_ROUND)] && $::env(SCCC_REPAIR_ROUND) > 1} {
   estimate_parasitics -global_routing
 }
 
-# Extracted parasitics for every routed net, at both corners
 source [file join [file dirname [info script]] extraction.tcl]
-read_routed $::env(RESULTS_DIR)/5_2_route.spef
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+
+# Electrical check first, on the extracted wiring with the slow corner's wire capacitance read
+# SCCC_FILL_CAP_MARGIN high: the metal fill that follows this stage adds wire capacitance that the
+# extraction here does not see, and an SRAM output at 98.7% of its limit here failed at sign-off
+# (run r08)
+set fill_spef [file rootname $spef]_slow_fill.spef
+if {![file exists $fill_spef]} {
+  error "no parasitics $fill_spef"
+}
+read_spef -corner slow $fill_spef
+read_spef -corner fast [file rootname $spef]_fast.spef
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set fill_slew [sta::max_slew_violation_count]
+set fill_capacitance [sta::max_capacitance_violation_count]
+utl::info FLW 970 "With the fill margin: $fill_slew slew and $fill_capacitance capacitance violations."
+
+# Extracted parasitics for every routed net, at both corners, for timing
+read_routed $spef
 
 proc timing_summary {label} {
   set slew [sta::max_slew_violation_count]
@@ -56,16 +75,13 @@ if {[info exists ::env(SCCC_REPAIR_ROUND)]} {
 }
 
 # A later round repairs only what the extraction of the last round's wiring shows
-if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+if {$round > 1 && $fill_slew == 0 && $fill_capacitance == 0
     && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
   utl::info FLW 967 "Round $round: the extracted wiring meets timing and the electrical limits, no repair."
   exit
 }
 
-# Pins over their slew or capacitance limit on the extracted wiring
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations [sta::redirect_string_end]
+# Pins over their slew or capacitance limit on the extracted wiring with the fill margin
 set violating_pins {}
 foreach line [split $violations \n] {
   if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
