@@ -53,11 +53,20 @@ check-floorplan: flow-check
 
 feed-points: $(FLOORPLAN_ODB)
 
-# Whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks. Each
-# step runs even if an earlier one fails, and the target fails if any did.
+# Whole sign-off from a clean checkout: the frozen block, the flow to GDS, the command and the own
+# checks; then its kit-update ECO, the command with the ECO's configuration and the own checks on
+# the ECO database. Each step runs even if an earlier one fails, and the target fails if any did.
 RESULTS = build/flow/results/ihp-sg13g2/sccc/base
 
-signoff: final
+.PHONY: signoff-frozen
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-frozen || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff-frozen: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/sccc || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(RESULTS)/6_final.odb || status=1; \
@@ -67,7 +76,8 @@ signoff: final
 	exit $$status
 
 # The README's test command. The function checks run one after another beside the flow through
-# placement, and the checks on the flow's databases follow it, the longest first.
+# placement, and the checks on the flow's databases follow it side by side. The flow through
+# placement is the longer branch (about 21 minutes at 8 threads, 16 of them placement).
 .PHONY: ci-function ci-layout
 
 ci:
@@ -82,7 +92,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) place
-	$(MAKE) check-faults early check-floorplan feed-points
+	$(MAKE) --jobs=4 --output-sync=line check-faults early check-floorplan feed-points
 
 clean:
 	rm -rf build/flow build/signoff

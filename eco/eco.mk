@@ -1,0 +1,130 @@
+# Kit-update ECO on the frozen routed database, and its sign-off. Included by the top Makefile
+# after flow/flow.mk and eco/kit.mk, whose variables it uses.
+#
+# As in the flow, each stage depends on a stamp that holds the checksums of its inputs and is
+# rewritten only when one of them changes. Every stage keeps its database in the results folder.
+
+ECO_START ?= build/flow/results/ihp-sg13g2/sccc/base/6_final.odb
+ECO_START_SDC ?= $(basename $(ECO_START)).sdc
+ECO_WORK ?= build/eco
+KIT_DIR ?= build/kit
+ECO_THREADS ?= 4
+ECO_SIGNOFF_OUT ?= build/signoff/sccc_eco
+
+# Margins of the repair on estimated wiring: setup at the slow corner, hold at both
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+
+ECO_DIR = $(abspath $(ECO_WORK))
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_SCRIPTS = $(FLOW_ROOT)/eco
+ECO_KIT_FILES = $(addprefix $(KIT_DIR)/,setRC.tcl IHP_rcx_patterns.rules dont_use.txt)
+ECO_ORFS = ECO_KIT=$(abspath $(KIT_DIR)) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) VERILOG_FILES="$(FLOW_VERILOG)" NUM_CORES=$(ECO_THREADS) \
+  WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_DIR)/logs \
+  REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects \
+  RCX_RULES=$(abspath $(KIT_DIR))/IHP_rcx_patterns.rules
+
+ECO_COMMON_INPUTS = $(ECO_KIT_FILES) $(FLOW_CONSTRAINTS) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk \
+  $(ECO_SCRIPTS)/session.tcl
+ECO_REPLACE_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_START) $(ECO_START_SDC) $(ECO_SCRIPTS)/replace_cells.tcl \
+  $(ECO_SCRIPTS)/liberty.tcl
+ECO_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_1_replace.odb $(ECO_RESULTS)/eco_1_replace.replaced \
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl repair.tcl timing.tcl liberty.tcl) $(FLOW_ROOT)/flow/extraction.tcl
+ECO_ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk $(ECO_RESULTS)/eco_2_repair.odb \
+  $(ECO_SCRIPTS)/route.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl
+ECO_ROUTE_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_3_route.odb \
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl timing.tcl) $(FLOW_ROOT)/flow/extraction.tcl
+ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
+  $(addprefix $(ECO_SCRIPTS)/,finish.tcl report.tcl timing.tcl) \
+  $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl final_report.tcl)
+
+.PHONY: eco eco-signoff
+
+eco: $(ECO_DIR)/sccc_eco_timing.txt
+
+# Input checksums and settings, rewritten only on a change
+define eco_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo "$(2)"; } | sed 's| $(FLOW_ROOT)/| |' > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(ECO_STAMPS)/replace: $(ECO_KIT_FILES) FORCE
+	$(call eco_stamp,$(ECO_REPLACE_INPUTS))
+
+$(ECO_STAMPS)/repair: $(ECO_RESULTS)/eco_1_replace.odb FORCE
+	$(call eco_stamp,$(ECO_REPAIR_INPUTS),margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
+	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
+
+$(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
+	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),margin $(ECO_HOLD_MARGIN))
+
+$(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_repair.odb FORCE
+	$(call eco_stamp,$(ECO_FINAL_INPUTS))
+
+# Banned cells replaced in place on a copy of the frozen database, then legalized with every other
+# cell locked
+$(ECO_RESULTS)/eco_1_replace.odb: $(ECO_STAMPS)/replace
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START) $(ECO_RESULTS)/eco_0_start.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/eco_0_start.sdc
+	ECO_INPUT=eco_0_start ECO_OUTPUT=eco_1_replace \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/replace_cells.tcl RUN_LOG_NAME_STEM=eco_1_replace
+
+# Extraction of the wires that are left, then timing repair with allowed cells
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_STAMPS)/repair
+	ECO_INPUT=eco_1_replace \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_2_extract
+	ECO_INPUT=eco_1_replace ECO_OUTPUT=eco_2_repair ECO_REPLACED=$(ECO_RESULTS)/eco_1_replace.replaced \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/repair.tcl RUN_LOG_NAME_STEM=eco_2_repair
+
+# Global and detailed routing
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_STAMPS)/route
+	ECO_INPUT=eco_2_repair ECO_OUTPUT=eco_3_route \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_3_route
+
+# Repair on the extraction of the routed wiring, at most two rounds, each from the extraction of
+# the last one's wiring; a round whose extraction is clean passes its database on unchanged
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
+	cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_4_repair_0.odb
+	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/eco_4_repair_0.sdc
+	for round in 1 2; do \
+	  ECO_INPUT=eco_4_repair_$$((round - 1)) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract_$$round && \
+	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$$round ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair_$$round \
+	  || exit 1; \
+	done
+	cp $(ECO_RESULTS)/eco_4_repair_2.sdc $(ECO_RESULTS)/eco_4_repair.sdc
+	cp $(ECO_RESULTS)/eco_4_repair_2.odb $@
+
+# Fill and the final views: database, DEF, netlist, SDC, GDS, then extraction at every corner, the
+# timing summary and a picture. The summary is written last, so it stands for a whole stage.
+$(ECO_DIR)/sccc_eco_timing.txt: $(ECO_STAMPS)/final
+	rm -f $@
+	ECO_INPUT=eco_4_repair $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=eco_5_finish
+	$(ECO_ORFS) do-gds
+	QT_QPA_PLATFORM=offscreen ECO_INPUT=6_final SCCC_REPORT=$@.new SCCC_IMAGE=$(ECO_DIR)/sccc_eco.png \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=eco_5_report
+	cd $(ECO_RESULTS) && for corner in slow_1p08V_125C:_slow typ_1p20V_25C: fast_1p32V_m40C:_fast; do \
+	  ln -sf 6_final_corners$${corner#*:}.spef 6_final_$${corner%:*}.spef; done
+	mv $@.new $@
+	cat $@
+
+# Sign-off of the ECO database: the command with the ECO's configuration, then the own checks on
+# it. The four-state reset check reads the RTL, which the ECO leaves as it is, so it is not
+# repeated. Each step runs even if an earlier one fails, and the target fails if any did.
+eco-signoff: eco
+	status=0; \
+	$(SIGNOFF) run signoff/sccc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_DIR)/checks \
+	  CLOCK_TREE_SPEF='$(abspath $(ECO_SIGNOFF_OUT))/parasitics/{corner}.spef' || status=1; \
+	$(MAKE) check-eco-banned ECO_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-eco-frozen ECO_ODB=$(ECO_RESULTS)/6_final.odb FROZEN_ODB=$(ECO_START) || status=1; \
+	exit $$status

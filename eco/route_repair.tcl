@@ -1,0 +1,207 @@
+# Repair of the routed ECO database on its extraction under the updated kit, with allowed cells
+# only, and the changed nets routed again. It follows the flow's route repair (flow/route_repair.tcl):
+# the electrical check reads the slow corner's wire capacitance with the fill margin, SRAM pins
+# over their limits get a buffer beside the pin, other drivers the next allowed drive strength,
+# and timing is repaired by the resizer. Unlike there, every cell that the repair does not make
+# or resize stays locked while the new cells are legalized, and a round whose extraction is clean
+# writes its input unchanged.
+
+source [file join [file dirname [info script]] session.tcl]
+
+global_route -start_incremental
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] .. flow extraction.tcl]
+set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+set fill_spef [file rootname $spef]_slow_fill.spef
+if {![file exists $fill_spef]} {
+  error "no parasitics $fill_spef"
+}
+read_spef -corner slow $fill_spef
+read_spef -corner fast [file rootname $spef]_fast.spef
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set fill_slew [sta::max_slew_violation_count]
+set fill_capacitance [sta::max_capacitance_violation_count]
+utl::info FLW 970 "With the fill margin: $fill_slew slew and $fill_capacitance capacitance violations."
+read_routed $spef
+
+source [file join [file dirname [info script]] timing.tcl]
+utl::info FLW 981 "Routed, extracted: [timing_summary]"
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$fill_slew == 0 && $fill_capacitance == 0 && [worst_slack -max] >= 0
+    && [worst_slack -min] >= $hold_margin} {
+  utl::info FLW 967 "The extracted wiring meets timing and the electrical limits, no repair."
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  exit
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Pins over their slew or capacitance limit with the fill margin
+set violating_pins {}
+foreach line [split $violations \n] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set plain [string map {\\ {}} $name]
+    set pin [get_pins -quiet $plain]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $plain]]
+    }
+    if {[llength $pin] != 1} {
+      error "Cannot find the violating pin $name."
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ni $violating_pins} {
+      lappend violating_pins $iterm
+    }
+  }
+}
+set macro_pins {}
+set weak_drivers {}
+foreach iterm $violating_pins {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    continue
+  }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]
+        && [$candidate getInst] ni $weak_drivers} {
+      lappend weak_drivers [$candidate getInst]
+    }
+  }
+}
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+utl::info FLW 981 "Timing repair: [timing_summary]"
+
+# Buffers beside the SRAM pins over their limits, made in the database after the resizer
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set hold_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set dbu [$block getDbUnitsPerMicron]
+set pin_count 0
+while {[$block findInst eco_pin_buffer_[expr {$pin_count + 1}]] ne "NULL"} {
+  incr pin_count
+}
+foreach pin $macro_pins {
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set offset [expr {4 * $dbu}]
+  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset}]
+  incr pin_count
+  set buffer [odb::dbInst_create $block $pin_buffer eco_pin_buffer_$pin_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set stub [odb::dbNet_create $block eco_pin_net_$pin_count]
+  $iterm disconnect
+  $iterm connect $stub
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+  }
+}
+utl::info FLW 964 "Buffered [llength $macro_pins] SRAM pins over their slew or capacitance limit."
+
+# Next allowed drive strength for the other drivers over their limits
+set upsized 0
+foreach inst $weak_drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    continue
+  }
+  foreach stronger {2 4 8 16} {
+    set candidate [[ord::get_db] findMaster ${family}_$stronger]
+    if {$stronger > $drive && $candidate ne "NULL" && [$candidate getName] ni $banned_masters} {
+      $inst swapMaster $candidate
+      utl::info FLW 968 "[$inst getName] $master to [$candidate getName]"
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 969 "Upsized $upsized of [llength $weak_drivers] drivers over their limits."
+
+# Legalization moves only cells that the repair made or resized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 962 "Placement violations [check_placement -verbose]."
+global_connect
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned_masters} {
+    error "the repair used the banned cell [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 963 "Rerouting $rerouted nets whose pins changed."
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+if {![design_is_routed -verbose]} {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb
+  error "Design has unrouted nets after the repair."
+}
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
