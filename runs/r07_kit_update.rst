@@ -231,7 +231,7 @@ map, the split, keeps B1 on a single gate: ``a21oi`` becomes ``sg13g2_and2_1`` i
 ``sg13g2_or2_1`` into ``sg13g2_nand2_1``. The A inputs then pass one more gate, about 0.3 ns.
 
 ``FORECAST_MAP=timing`` chooses for each instance from the setup slack of its pins on the updated
-extraction, before anything is replaced. We estimate the worst slack after each choice (the
+extraction, before anything is replaced. The worst slack after each choice is estimated (the
 a22oi costs B1 0.13 ns on ``a21oi`` and 0.18 ns on ``o21ai``, the split costs the A inputs
 0.3 ns), and split where the a22oi would leave the instance under ``FORECAST_SPLIT_SLACK``
 (0.6 ns) and the split does better. The threshold is well above zero because a path pays at every
@@ -285,7 +285,7 @@ exactly.
 The timing map splits 2,889 instances: 2,680 ``sg13g2_o21ai_1``, 135 ``sg13g2_a21oi_1`` and 74
 ``sg13g2_a21oi_2``. It adds 2,889 cells, which the ECO must legalize beside their gates, and they
 are new cells rather than changes to the 5% of other cells. In a session of the updated extraction alone, a threshold of 1.0 ns split 3,219
-instances and gave the same WNS (−0.392 ns, TNS −64.2 ns, 607 endpoints), so we kept 0.6 ns.
+instances and gave the same WNS (−0.392 ns, TNS −64.2 ns, 607 endpoints), so 0.6 ns was kept.
 
 The worst path left, from ``shuffle_select`` to ``current`` in the inner SISO's forward array,
 runs through a chain of 13 ``o21ai`` replacements whose A inputs are as late as B1, so neither
