@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work, by reading it against the requirements and working
-concrete cases through it. A second reading of the plan added cases S1 to S3. Severity is that of
+concrete cases through it. A second reading of the plan added cases S1 to S3, and a reading of the
+routed results of runs r06 and r08 added L1 to L7. Severity is that of
 the fault before its fix. The last column names the test or run that covers each finding; the
 testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
 
@@ -71,8 +72,8 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
      - With macros and their registers clocked together about 570 SRAM input pins miss hold by up to
        0.76 ns, and repair would place about 1,000 delay cells, which the kit update bans.
      - high
-     - Macro clocks are planned ahead of their registers (0.3 ns after S1); repair covers the rest
-       with buffers.
+     - Macro clocks are planned ahead of their registers (0.3 ns after S1, 0.2 ns after L4); repair
+       covers the rest with buffers.
      - Routed run: hold at both corners, hold cells at macro pins, clock skew measurement.
    * - R9
      - With one opening, the north channel carries about 336 nets against about 250 tracks.
@@ -102,7 +103,8 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
      - high
      - The advance is planned at 0.3 ns; the remaining hold at the macro pins is data-path delay,
        with room kept in the channels.
-     - Clock skew and insertion measurement on the routed layout (not built yet).
+     - ``make clock-tree`` on the routed layout of the signing run r09, and the sign-off clock
+       checks (skew in ``runs/r09_signing_run.rst``).
    * - S2
      - An asynchronously asserted core reset clears the flops feeding the event toggles at slightly
        different instants, outside static timing; a decoded event can pulse and be captured.
@@ -119,3 +121,63 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
      - ``ENABLE`` is sampled at an accepted ``smp_first``; an accepted complete frame is always
        decoded unless the core is reset.
      - ``enable``: ``ENABLE`` cleared while one frame decodes and another waits; both are sent.
+   * - L1
+     - ``u_sample_in.ram0_write_data[59]`` drove 319 fF against 300 fF at sign-off (run r06): one
+       write-data flop feeds both sample RAMs, north and south, over 1.47 mm, and the second route
+       repair round timed its changed nets from placement.
+     - medium
+     - Every route repair round starts from the extraction of the last round's wiring; a driver
+       over its limit gets the next drive strength, an SRAM pin a buffer beside it. The write data
+       stays registered once: on the extraction of run r08, the 49 nets that reach both sample RAMs
+       (10 from a flop, 39 from a buffer) and the 128 that reach both alpha RAMs were within their
+       limits after the repair, so a register per bank would change the frozen RTL for a net that
+       the repair closes.
+     - Sign-off ``electrical`` on run r09.
+   * - L2
+     - An SRAM data output, ``u_beta_ram`` ``A_DOUT[29]``, read 64.86 fF against 64 fF at sign-off
+       (run r08) and was under the limit in the route repair, whose extraction comes before the metal
+       fill.
+     - medium
+     - The repair's electrical check reads the slow corner's wire capacitance 5% high
+       (``SCCC_FILL_CAP_MARGIN``).
+     - Sign-off ``electrical`` on run r09.
+   * - L3
+     - Run r06 was made in stages, with the last repair round started by hand, so no committed
+       command was known to rebuild it.
+     - medium
+     - ``make signoff`` rebuilds the block from a clean checkout at a fixed thread count (8); run r08
+       gave the same database from a clean clone and from a clone restarted from its stamps.
+     - Run r09 (wall time per stage, peak memory, thread count in its record).
+   * - L4
+     - The kit update adds 12% wire capacitance on Metal1 to Metal5 and bans the delay cells, while
+       setup slack was +0.051 ns and skew 0.579 ns against 0.6 ns (run r06).
+     - high
+     - SRAM clock lead 0.2 ns instead of 0.3 ns, setup margin 0.3 ns in the repairs after the tree
+       and after routing, hold at the SRAM pins repaired with buffers of drive 2 and more; the
+       frozen block is timed with the updated RC as a forecast.
+     - Forecasts in ``runs/r08_first_clean_signoff.rst`` and ``runs/r09_signing_run.rst``; the ECO,
+       run r10.
+   * - L5
+     - The frozen block holds cells that the kit update bans, which the ECO must replace within 5%
+       of the other cells.
+     - medium
+     - The frozen flow keeps them, since it closes on the installed kit; ``make banned-cells`` counts
+       them by master and origin to size the ECO.
+     - ``make banned-cells`` (run r07 on r06), ``make check-eco-banned`` on the ECO database.
+   * - L6
+     - Mutants survived with SRAM enables stuck at 1 (4, 29), the AHB-reset synchronizer into
+       ``clk_core`` stuck released (17), ``outer_ram_write_data[19]`` inverted (7) and two inner SISO
+       controls (100, 105).
+     - medium
+     - The four-state reset check holds every SRAM enable to an access and catches 4, 29 and 17; the
+       ``fabric_reset`` run resets the fabric alone in mid-fill. 7, 100 and 105 are equivalent for
+       every input, with the reason of each in ``tb/README.rst``. The design and the draw are
+       unchanged.
+     - ``make xcheck`` and ``make check-faults`` (``sram_enable_stuck.sed``), ``fabric_reset``.
+   * - L7
+     - CI took 25.6 minutes against the 20 that it aims at, with every check in one sequence.
+     - low
+     - The function checks run beside the flow through placement, and the checks on the placed
+       database side by side after it. The flow through placement (about 21 minutes at 8 threads,
+       placement 16) is the floor while the frozen flow stays as it is.
+     - ``.ci/run`` (time in the README).

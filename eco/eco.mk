@@ -8,7 +8,7 @@ ECO_START ?= build/flow/results/ihp-sg13g2/sccc/base/6_final.odb
 ECO_START_SDC ?= $(basename $(ECO_START)).sdc
 ECO_WORK ?= build/eco
 KIT_DIR ?= build/kit
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_SIGNOFF_OUT ?= build/signoff/sccc_eco
 
 # Margins of the repair on estimated wiring: setup at the slow corner, hold at both
