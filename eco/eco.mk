@@ -35,7 +35,7 @@ ECO_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_1_replace.odb $(ECO_
 ECO_ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk $(ECO_RESULTS)/eco_2_repair.odb \
   $(ECO_SCRIPTS)/route.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl
 ECO_ROUTE_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_3_route.odb \
-  $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl timing.tcl) $(FLOW_ROOT)/flow/extraction.tcl
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl route.tcl timing.tcl) $(FLOW_ROOT)/flow/extraction.tcl
 ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
   $(addprefix $(ECO_SCRIPTS)/,finish.tcl report.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl final_report.tcl)
@@ -89,16 +89,26 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_STAMPS)/route
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_3_route
 
 # Repair on the extraction of the routed wiring, at most two rounds, each from the extraction of
-# the last one's wiring; a round whose extraction is clean passes its database on unchanged
+# the last one's wiring and with its changed nets routed by route.tcl; a round whose extraction is
+# clean passes its database on unchanged
 $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 	cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_4_repair_0.odb
 	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/eco_4_repair_0.sdc
 	for round in 1 2; do \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract_$$round && \
-	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$$round ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$${round}_placed \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair_$$round \
 	  || exit 1; \
+	  if [ -f $(ECO_RESULTS)/eco_4_repair_$${round}_placed.clean ]; then \
+	    cp $(ECO_RESULTS)/eco_4_repair_$${round}_placed.odb $(ECO_RESULTS)/eco_4_repair_$$round.odb && \
+	    cp $(ECO_RESULTS)/eco_4_repair_$${round}_placed.sdc $(ECO_RESULTS)/eco_4_repair_$$round.sdc || exit 1; \
+	  else \
+	    ECO_INPUT=eco_4_repair_$${round}_placed ECO_OUTPUT=eco_4_repair_$$round \
+	      $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route_$$round \
+	    || exit 1; \
+	  fi; \
 	done
 	cp $(ECO_RESULTS)/eco_4_repair_2.sdc $(ECO_RESULTS)/eco_4_repair.sdc
 	cp $(ECO_RESULTS)/eco_4_repair_2.odb $@

@@ -1,14 +1,15 @@
 # Repair of the routed ECO database on its extraction under the updated kit, with allowed cells
-# only, and the changed nets routed again. It follows the flow's route repair (flow/route_repair.tcl):
-# the electrical check reads the slow corner's wire capacitance with the fill margin, SRAM pins
-# over their limits get a buffer beside the pin, other drivers the next allowed drive strength,
-# and timing is repaired by the resizer. Unlike there, every cell that the repair does not make
-# or resize stays locked while the new cells are legalized, and a round whose extraction is clean
-# writes its input unchanged.
+# only. It follows the flow's route repair (flow/route_repair.tcl): the electrical check reads the
+# slow corner's wire capacitance with the fill margin, SRAM pins over their limits get a buffer
+# beside the pin, other drivers the next allowed drive strength, and timing is repaired by the
+# resizer. Unlike there, every cell that the repair does not make or resize stays locked while the
+# new cells are legalized, and the wires of the changed nets are removed here and routed by
+# eco/route.tcl, since the resizer failed on the stale global routes of the ECO's routing
+# (RSZ-0074). A round whose extraction is clean writes its input unchanged and a marker file.
 
 source [file join [file dirname [info script]] session.tcl]
 
-global_route -start_incremental
+# Nets that the repair changes are estimated from placement
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] .. flow extraction.tcl]
@@ -36,6 +37,7 @@ if {$fill_slew == 0 && $fill_capacitance == 0 && [worst_slack -max] >= 0
   utl::info FLW 967 "The extracted wiring meets timing and the electrical limits, no repair."
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  close [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).clean w]
   exit
 }
 
@@ -185,23 +187,7 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 963 "Rerouting $rerouted nets whose pins changed."
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
-if {![design_is_routed -verbose]} {
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb
-  error "Design has unrouted nets after the repair."
-}
+utl::info FLW 963 "Removed the wires of $rerouted nets whose pins changed."
+file delete $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).clean
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
