@@ -35,7 +35,8 @@ ECO_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_1_replace.odb $(ECO_
 ECO_ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk $(ECO_RESULTS)/eco_2_repair.odb \
   $(ECO_SCRIPTS)/route.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl
 ECO_ROUTE_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_3_route.odb \
-  $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl route.tcl timing.tcl) $(FLOW_ROOT)/flow/extraction.tcl
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl route.tcl timing.tcl) \
+  $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
 ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
   $(addprefix $(ECO_SCRIPTS)/,finish.tcl report.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl final_report.tcl)

@@ -4,13 +4,17 @@
 # beside the pin, other drivers the next allowed drive strength, and timing is repaired by the
 # resizer. Unlike there, every cell that the repair does not make or resize stays locked while the
 # new cells are legalized, and the wires of the changed nets are removed here and routed by
-# eco/route.tcl, since the resizer failed on the stale global routes of the ECO's routing
-# (RSZ-0074). A round whose extraction is clean writes its input unchanged and a marker file.
+# eco/route.tcl. A round whose extraction is clean writes its input unchanged and a marker file.
 
 source [file join [file dirname [info script]] session.tcl]
 
-# Nets that the repair changes are estimated from placement
-estimate_parasitics -placement
+# Fresh global routes of every net, since the ECO's incremental routing left guides that no longer
+# cover all pins. Nets that the repair changes are estimated on them, as in the flow's first round;
+# with placement estimates instead, repair_timing crashed here (signal 11).
+source [file join [file dirname [info script]] .. flow route_layers.tcl]
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+global_route -start_incremental
+estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] .. flow extraction.tcl]
 set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
