@@ -120,9 +120,8 @@ Hand-off views
 ``build/views/frozen`` and ``build/views/eco``; ``make views-frozen`` and ``make views-eco`` write one
 set each. The databases are ``FROZEN_ODB`` and ``ECO_ODB``, each with the SDC and GDS that its flow
 wrote beside it. A view is made again only when the content of one of its inputs changes, and none
-of them is committed. On run r06 the frozen set took about seven minutes on two threads, five of
-them for the constraints of the two modes. The ECO's set has not been made with this constraint
-step yet.
+of them is committed. On run r09 the frozen set took about nine minutes on two threads (``make
+views-frozen``).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +179,7 @@ south to north, north and south pins from west to east. ``sccc_decoder_pins.csv`
 routed database, so it gives what the GDS holds. Its columns are the pin, direction, use, side, order
 along the side (from its west or south end), layer, centre from the die's lower left corner
 (``x_um``, ``y_um``) and size. The supply straps touch no edge and are listed with the side ``area``.
-Run r06 has these:
+Run r09 has these, as had run r06:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +253,7 @@ A model has setup and hold arcs on the inputs that reach a register (on ``rst_co
 since the constraints drop its hold check), clock-to-output arcs on the outputs, and the minimum and
 maximum clock-tree path of each clock. ``test_mode``, held at 0 in these constraints, has no arcs,
 and neither do ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]``, which no logic reads. The frozen views of
-run r06 give these clock-tree paths (rising edge):
+run r09 give these clock-tree paths (rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +264,10 @@ run r06 give these clock-tree paths (rising edge):
      - Fast (ns)
      - Pin capacitance at slow
    * - ``clk_core``
-     - 1.30 to 1.83
-     - 0.87 to 1.23
-     - 0.63 to 0.87
-     - 0.243 pF
+     - 1.37 to 1.84
+     - 0.91 to 1.22
+     - 0.66 to 0.87
+     - 0.218 pF
    * - ``clk_ahb``
      - 0.38 to 0.39
      - 0.24 to 0.26
@@ -277,15 +276,17 @@ run r06 give these clock-tree paths (rising edge):
 
 These paths start at the pin with an ideal edge. The insertion delays under Clocks and resets are
 measured without derate too, but with the constraints' ``sg13g2_buf_4`` driving the pin, and on
-``clk_core`` that driver adds about 0.36 ns at slow, since the same database and SPEF give 1.65 to
-2.19 ns with it. In the chip, its own clock driver takes that place.
+``clk_core`` that driver added about 0.36 ns at slow on run r06, whose database and SPEF gave 1.65
+to 2.19 ns with it against 1.30 to 1.83 ns without. In the chip, its own clock driver takes that place.
 
 Port timing
 -----------
 
 The port budgets of the interface document count from the mean register clock, so the models' arcs,
 which count from the clock pin, contain the block's insertion delay. On run r06 the worst arcs of
-each interface are these, with outputs loaded by 10 fF as in the constraints:
+each interface were these, with outputs loaded by 10 fF as in the constraints. This table was not
+derived again from the views of run r09; its clock-tree paths above are 0.02 to 0.07 ns longer at
+slow than those of r06.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +371,8 @@ the mode's file from ``constraints/`` and propagates the clocks, as the flow doe
 tree. The port budgets count from the mean register clock arrival, which the ``signoff`` helper finds
 when the file is sourced. The written file keeps the result and not the procedure. Every port delay
 is a plain number against one register clock pin (``-reference_pin``), the register nearest the mean
-arrival at both corners. On run r06 these are ``u_outer_siso.outer_ram_address[3]$_DFFE_PP_/CLK``
-for ``clk_core`` and ``u_ahb_regs.drop_count[6]$_DFFE_PN0P_/CLK`` for ``clk_ahb``, in both modes. The
+arrival at both corners. On run r09 these are ``u_outer_siso.o2i_address[8]$_SDFFCE_PN0P_/CLK``
+for ``clk_core`` and ``u_ahb_regs.short_count[8]$_DFFE_PN0P_/CLK`` for ``clk_ahb``, in both modes. The
 budgets therefore follow the clock tree at every corner, but the reference pins exist only in the
 routed netlist, so the file serves for timing the netlist with its SPEF and not for the timing
 models.
@@ -402,6 +403,6 @@ same figures as the writing session, times within 1 ps:
    * - Worst setup and hold slack
      - each clock, and the paths from or to each port bus
 
-On run r06 both modes pass with no difference above 0.0001 ps (160 port constants and 946 port times).
-The worst slacks at slow are the flow's, +0.051 ns setup and +0.164 ns hold on ``clk_core`` in the
-functional mode.
+On run r09 both modes pass with no difference above 0.0001 ps (160 port constants, 946 port times
+and 50 bus slacks). The worst slacks at slow are the flow's, +0.183 ns setup and +0.160 ns hold on
+``clk_core`` in the functional mode.

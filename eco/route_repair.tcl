@@ -101,7 +101,8 @@ foreach iterm $violating_pins {
   }
 }
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Buffers are not removed: the merge of two nets stopped the incremental router here (GRT-0013)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 utl::info FLW 981 "Timing repair: [timing_summary]"
 

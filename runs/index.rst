@@ -71,3 +71,30 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 0
      - 0 (router and KLayout)
      - 1.324
+   * - :doc:`r07_kit_update`
+     - c9f035c
+     - kit update views and forecast on r06, no layout run
+     - −0.392 forecast (updated RC, timing map)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`r08_first_clean_signoff`
+     - 09f3a5f
+     - GDS, sign-off cut short (machine stopped); one capacitance miss
+     - +0.188
+     - 0
+     - +0.206 slow, +0.075 fast
+     - 0
+     - 0 (router)
+     - 1.330
+   * - :doc:`r09_signing_run`
+     - 78e36cf
+     - GDS, whole sign-off from a clean checkout
+     - +0.183
+     - 0
+     - +0.160 slow, +0.070 fast
+     - 0
+     - @@R09DRC@@
+     - 1.330

@@ -5,59 +5,47 @@ takes frames of 1,024 quaternary ARTM CPM symbols (3RC, index 4/16 and 5/16) as 
 two a symbol, runs six iterations of an inner max-log SISO on the 64-state CPM trellis and an outer
 max-log SISO on the (7,5) code, and sends the 1,024 decoded bits as 32-bit words. It is one flat block,
 `sccc_decoder`, on IHP SG13G2 with eight kit SRAMs, clocked at 116 MHz (`clk_core`) with a 50 MHz
-AHB-Lite register slave (`clk_ahb`).
+AHB-Lite register slave (`clk_ahb`). After the block was frozen, a kit update (12% more wire
+capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the frozen routed database.
 
-![routed layout](runs/routed_r06.png)
+![routed layout, run r09](runs/routed_r09.png)
 
-**Status.** Not signed off; RTL frozen. The block is routed to GDS by the flow of commit dbce13d
-(run r06, made in stages from the placement on; `make signoff` rebuilds it from a clean checkout, which
-was not timed as one run). The whole `signoff` run on it gives SIGNOFF FAIL on one pin: 28 checks
-pass, DRC and LVS among them, and the only miss, one flop output 6% over its capacitance limit, now
-stands in `signoff/pending`; with it listed, `signoff run --only electrical` gives OPEN. The
-kit-update ECO is not started and is
-listed there too. Figures below come from run r06
-unless the table names another run; `runs/index.rst` lists every run.
+**Status.** @@STATUS@@
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
 of placement with tie cells, scan flops and macros; at 52% utilization the core is 2,268.00 ×
-1,621.62 um (1.40:1, long side east-west) in a die of 2,283.36 × 1,636.74 um. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+1,621.62 um (1.40:1, long side east-west) in a die of 2,283.36 × 1,636.74 um, fixed in
+`flow/config.mk`. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run |
+Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commit @@ECOCOMMIT@@, updated kit.
+`runs/index.rst` lists every run.
+
+| Target | Specification | Frozen block (r09) | ECO (r10) |
 |---|---|---|---|
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | sign-off setup slack +0.051 ns at slow (flow report +0.051 ns), both modes | r06 |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | met (slack 6.5 ns at slow) | r06 |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.164 ns slow, +0.060 ns fast | r06 |
-| Sample input delay (west) | 3.9 ns against the mean register clock | met, sign-off `slack` and `sdc` | r06 |
-| Output delay (east) | 3.4 ns against the mean register clock | met, sign-off `slack` and `sdc` | r06 |
-| AHB input / output delay (north) | 11 ns / 10 ns | met, sign-off `slack` and `sdc` | r06 |
-| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.211 ns `clk_core`, 0.483 ns `clk_ahb` at slow, extracted | r06 |
-| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.579 ns `clk_core` (register spread 0.305 ns), 0.034 ns `clk_ahb`, at slow, extracted | r06 |
-| SRAM clock lead | about 0.3 ns | 0.26 to 0.44 ns at slow | r06 |
-| Static IR drop per rail | ≤ 3% | 0.074% (0.88 mV) on each of VDD and VSS, fed at the 360 TopMetal2 crossings per net of the integration notes | r06 |
-| Slew, capacitance, fanout | Liberty limits | one pin over: `u_sample_in.ram0_write_data[59]` drives 319 fF against 300 fF (pending) | r06 |
-| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | r06 |
-| Utilization at placement start | 52% | 51.72% | r04 |
-| Outline | 1.4:1, long side east-west | core 2,268.00 × 1,621.62 um (1.399:1) | r04 |
-| Cell count | planned 30,000 (sign-off ceiling 60,000) | 68,837 logic cells without ABC buffers; 87,552 standard cells (1.324 mm²) after routing | r01, r06 |
-| Power on the workload | \- | 109.0 mW (estimate from a simulation without cell delays) | r06 |
-| `frame_cycles` | ≤ 58,000 | 57,432 | testbench `workload` |
-| ECO: banned cells, cells changed | none left, ≤ 5% | not started | |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | @@FV@@ | @@EV@@ |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | @@ES@@ |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | @@EA@@ |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | @@EH@@ |
+| Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | @@EP@@ |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | @@FI@@ | @@EI@@ |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | @@FK@@ | @@EK@@ |
+| SRAM clock lead | 0.2 ns planned | @@FL@@ | @@EL@@ |
+| Static IR drop per rail | ≤ 3% | @@FIR@@ | @@EIR@@ |
+| Slew, capacitance, fanout | Liberty limits | none over | @@EE@@ |
+| DRC, LVS, antennas | clean | @@FD@@ | @@ED@@ |
+| Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,270 um² | @@EO@@ |
+| Cell count | planned 30,000 (sign-off ceiling 60,000) | 68,837 logic cells without ABC buffers; 88,216 standard cells (1.330 mm²) after routing | @@EC@@ |
+| Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | @@EB@@ |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | @@ECH@@ |
+| Power on the workload | \- | @@FP@@ (estimate from a simulation without cell delays) | @@EPW@@ |
+| `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
 ## What is closed and what is open
 
-Closed: the reference model and vectors; the RTL at full size, frozen; the testbench (12 runs,
-bit-exact against the model); mutants and coverage; constraints for `func` and `shift`; the flow from
-synthesis to GDS with scan, the clock tree, routing repair and fill; the whole `signoff` run; the
-project's own checks (scan shift through all eight chains, four-state reset, clock tree at every
-corner and mode, floorplan and scan, feed points), each also run on a bad input by `make
-check-faults`.
-
-Open (`signoff/pending`): the capacitance of one flop output, and the kit-update ECO. The cell count is 2.3 times the plan's; the outline
-follows the measured area.
+@@CLOSED@@
 
 ## Layout of the repository
 
@@ -65,21 +53,23 @@ follows the measured area.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/sccc_tables_pkg.sv` is generated by `model/gen_tables.py` |
 | `model/` | bit-exact Python model with transmitter and channel; `gen_vectors.py` writes `tests/cases/` |
-| `tb/` | top-level testbench `sccc_tb`; `tb/scan`, `tb/xcheck` for the own checks |
-| `tests/cases/` | vectors from the model, and the bad inputs of `make check-faults` |
+| `tb/` | top-level testbench `sccc_tb`, its notes (`tb/README.rst`); `tb/scan`, `tb/xcheck` for the own checks |
+| `tests/cases/` | vectors from the model, and the bad inputs of the own checks |
 | `constraints/` | SDC: `sccc_func.sdc`, `sccc_shift.sdc` (sign-off modes), `sccc_flow.sdc` (implementation) |
 | `flow/` | ORFS settings and hooks; `flow.mk` (synthesis to placement), `backend.mk` (clock tree to GDS) |
-| `scripts/` | floorplan and scan check, scan shift simulation, four-state reset check, clock-tree measurement, feed points |
-| `signoff/` | sign-off configuration `sccc.toml`, the specification's limits `sccc.limits.toml`, the generated feed points `sccc.power.toml`, `pending` |
+| `eco/` | kit update: `kit_setup.py` (updated views), forecast, banned-cell count, the ECO stages (`eco.mk`) and its two checks |
+| `scripts/` | own checks (floorplan and scan, scan shift, four-state reset, clock tree, feed points) and the hand-off views (`views.mk`) |
+| `signoff/` | sign-off configurations `sccc.toml` (frozen block) and `sccc_eco.toml` (ECO), the specification's limits `sccc.limits.toml`, the generated feed points `sccc.power.toml`, `pending` |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and records, `signoff.csv` |
+| `runs/` | run table and records, worst-path excerpts, layout pictures, `signoff.csv` |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is its sign-off: only
 SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
 Yosys with its SystemVerilog reader, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+IHP SG13G2 kit in `$PDK_ROOT`. The kit update is written from the installed kit into `build/kit`; no
+file of the kit is in the repository.
 
 ## Commands
 
@@ -87,19 +77,34 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the vectors against the model, runs `signoff` on lock, design, bench, mutants and
-coverage, runs the flow through placement, `signoff run --early` on the placed database, the
-floorplan and scan check, the feed-point list against the grid, and every own check on its bad input.
+It checks the vectors against the model, runs the four-state reset check, runs `signoff` on lock,
+design, bench, mutants and coverage, runs the flow through placement, `signoff run --early` on the
+placed database, the floorplan and scan check, the feed-point list against the grid, and every own
+check on its bad input. @@CI@@
 
-The whole level from a clean checkout (the stages took about 3 hours on 8 cores in runs r04 to r06):
+The whole sign-off from a clean checkout:
 
     make signoff
 
-It runs the flow to GDS (`make final`), the whole `signoff run` into `build/signoff/sccc`, the scan
-shift and four-state reset checks and the clock-tree measurement on the routed database, and fails if
-any of them does. Other targets: `make vectors`, `make bench`, `make synth`, `make floorplan`, `make
-place`, `make cts`, `make global-route`, `make detailed-route`, `make route`, `make final`, `make
-scan-shift`, `make xcheck`, `make clock-tree CLOCK_TREE_DB=...`, `make feed-points`, `make
-check-faults`.
+It runs `make signoff-frozen`, then `make eco-signoff`, and fails if either does. `signoff-frozen`
+runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09), the whole `signoff run` on
+`signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
+four-state reset checks and the clock-tree measurement on the routed database. `eco-signoff` runs
+the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair on the extracted
+wiring, fill), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
+shift, clock-tree, banned-cell and frozen-layout checks on the ECO database.
+
+Other targets:
+
+- flow stages: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detailed-route`, `route`,
+  `final`;
+- function: `make vectors`, `check-vectors`, `bench`, `mutants`, `coverage`;
+- own checks: `make scan-shift`, `xcheck`, `clock-tree CLOCK_TREE_DB=...`, `feed-points`,
+  `check-floorplan`, `check-faults`;
+- kit update: `make kit` (updated RC, extraction rules and dont-use list in `build/kit`), `make
+  forecast` (the frozen database timed with the updated RC), `make banned-cells` (count by master and
+  origin), `make eco`, `make check-eco-banned`, `make check-eco-frozen`, `make check-eco-faults`;
+- hand-off views: `make views` (both designs), `views-frozen`, `views-eco`, `views-faults`; the
+  integration notes (`doc/integration.rst`) describe them.
 
 `build/` holds every generated file and is never committed.
