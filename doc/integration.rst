@@ -79,16 +79,17 @@ low, since the core reset is taken through a clocked synchronizer.
      - Insertion at fast (ns)
      - Skew at slow (ns)
    * - ``clk_core``
-     - 1.633 to 2.211, mean register 2.097
-     - 0.716 to 0.985
-     - 0.579
+     - 1.679 to 2.205, mean register 2.067
+     - 0.739 to 0.970
+     - 0.525
    * - ``clk_ahb``
-     - 0.449 to 0.483
+     - 0.450 to 0.484
      - 0.190 to 0.215
      - 0.034
 
-These are from the routed block with extracted parasitics (run r06). The SRAM clocks lead the mean
-register arrival by 0.26 to 0.44 ns at slow, as the specification plans.
+These are from the routed block with extracted parasitics (run r09, ``make clock-tree``). The SRAM
+clocks lead the mean register arrival by 0.116 to 0.363 ns at slow, against the 0.2 ns that the flow
+plans.
 
 Test
 ----
@@ -406,3 +407,21 @@ same figures as the writing session, times within 1 ps:
 On run r09 both modes pass with no difference above 0.0001 ps (160 port constants, 946 port times
 and 50 bus slacks). The worst slacks at slow are the flow's, +0.183 ns setup and +0.160 ns hold on
 ``clk_core`` in the functional mode.
+
+Frozen block and ECO
+--------------------
+
+The kit-update ECO (``make eco``) starts from the frozen block's final database and changes only
+standard cells and their wiring: it replaces the banned cells in place, repairs timing with allowed
+cells and routes the changed nets. It moves no port, pin shape, macro or supply shape and keeps the
+outline, so the pin order, the abstract and the feed points above stand for both designs;
+``make check-eco-frozen`` measures this on the ECO database, and the ECO's sign-off configuration
+compares ports, pins, pin order and outline with the frozen database. The RTL, the constraints and
+so the port budgets and modes are the same.
+
+What changes is timing. Under the updated kit (12% more wire capacitance on Metal1 to Metal5) the
+frozen database of run r09 timed with its banned cells replaced gave, before repair, setup −1.043 ns
+at slow and ``clk_core`` insertion 2.046 ns and skew 0.458 ns (nominal delays, no port driver; run
+r10). The ECO's routed figures, and therefore its insertion delays, clock-tree paths and port arcs,
+are in ``runs/r10_eco.rst`` as far as that run went; its own views (``make views-eco``) were not yet
+written, so the views above are the frozen block's.

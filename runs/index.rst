@@ -96,5 +96,14 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 0
      - +0.160 slow, +0.070 fast
      - 0
-     - @@R09DRC@@
+     - 0 (router and KLayout)
      - 1.330
+   * - :doc:`r10_eco`
+     - 06c7be1 to 32befcd and later
+     - ECO: replaced, repaired, routed; repair on the extracted wiring
+     - −0.382 after routing (updated kit)
+     - −42.37
+     - +0.188 slow, −0.006 fast
+     - \-
+     - 0 (router)
+     - \-

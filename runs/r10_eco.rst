@@ -1,0 +1,99 @@
+Kit-update ECO on the frozen block
+==================================
+
+Run r10 is ``make eco`` on the final database of run r09, in the build folder of r09, under the
+updated kit written by ``make kit`` (``build/kit``), on 8 threads (``ECO_THREADS``) pinned to eight
+cores. It started at commit 06c7be1 at 22:09 UTC; its last stage stopped on a resizer error, and
+the stage was written again (commit 32befcd) and run from the saved routed database at 23:32.
+
+Replacement (``eco_1_replace``, 37 s)
+-------------------------------------
+
+Every banned instance is replaced in place, with its name, origin and orientation, by an allowed
+master whose function the script checks on the Liberty for every input (a doubled input where the
+new cell is wider). Legalization ran with every other cell locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned master
+     - Instances
+     - Replaced by
+   * - ``sg13g2_inv_1``
+     - 6,895
+     - ``sg13g2_inv_2``
+   * - ``sg13g2_buf_1``
+     - 8,629
+     - ``sg13g2_buf_2``
+   * - ``sg13g2_a21oi_1``
+     - 5,010
+     - ``sg13g2_a22oi_1``, B1 on both inputs of the second pair
+   * - ``sg13g2_a21oi_2``
+     - 752
+     - ``sg13g2_a22oi_1``, as above
+   * - ``sg13g2_o21ai_1``
+     - 9,256
+     - ``sg13g2_a22oi_1``, !(A1·B1 + A2·B1)
+   * - delay cells
+     - 0
+     - \-
+
+Legalization moved 13,938 of the 30,542 replacements, by at most 55.20 um, and the wires of 54,764
+nets on them were removed.
+
+Repair on estimated wiring (``eco_2_repair``, 5 min)
+----------------------------------------------------
+
+Routed nets are timed from their extraction with the updated rules, the nets without wires from
+placement with the updated layer RC. Slow corner, setup; hold at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup worst (ns)
+     - Setup TNS (ns)
+     - Hold worst, slow / fast (ns)
+   * - replaced cells
+     - −1.043
+     - −1,424.8
+     - +0.065 / +0.016
+   * - hold repair ahead (SRAM inputs at +0.016 ns, under the 0.05 ns margin)
+     - −1.043
+     - −1,424.8
+     - +0.179 / +0.059
+   * - 2,749 replacements split (``and2`` or ``or2`` into ``nor2`` or ``nand2``)
+     - −0.026
+     - −0.026
+     - +0.179 / +0.059
+   * - electrical, setup and hold repair
+     - +0.008
+     - 0
+     - +0.179 / +0.059
+
+The repair resized 2,750 replacements and 3 other cells, moved none and added 3,506 cells, and
+changed the pins of 13,048 nets. Clock figures with the updated RC at slow, without derate and
+without the port's driving cell: ``clk_core`` insertion 2.046 ns, skew 0.458 ns; ``clk_ahb`` 0.478
+and 0.014 ns; SRAM clock lead 0.098 to 0.325 ns.
+
+Routing (``eco_3_route``, 70 min)
+---------------------------------
+
+58,280 nets without wires were routed incrementally. The detailed router went from 29,775
+violations after its first pass to 9,809, 9,344, 121 and 0, and one antenna violation was repaired.
+On the extraction of the routed database with the updated rules: setup −0.382 ns (TNS −42.37 ns),
+hold +0.188 ns slow and −0.006 ns fast, 10 slew and 16 capacitance misses (11 and 21 with the fill
+margin).
+
+Repair on the routed wiring (``eco_4_repair``)
+----------------------------------------------
+
+The first attempt stopped in ``repair_timing`` with RSZ-0074 (a net built from the stale global
+routes of the ECO's routing). The stage now repairs with the changed nets estimated from placement,
+removes their wires and routes them with ``eco/route.tcl``.
+
+The repair's first round, on the extraction of the routed ECO database, reached setup −0.055 ns
+and hold +0.050 ns at fast on its estimates of the changed nets (166 buffers, 106 cells upsized,
+189 pin swaps, 3 hold buffers), buffered 21 SRAM pins over their limits with the fill margin and
+upsized 3 drivers; 877 nets were then without wires and were routed again. The rest of the stage,
+the fill and final views, and the ECO's sign-off had not run when this record was written.
