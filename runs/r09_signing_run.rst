@@ -92,7 +92,8 @@ fanout over, the SRAM output of run r08 included), DRC, LVS, antennas, routing, 
 clocks, SDC, equivalence, gate-level simulation, mutants, coverage and the outline goal (die
 3,737,267 um²). ``runs/signoff.csv`` now holds the figures of this run. A second sign-off run on the
 same database, ``signoff run signoff/sccc.toml --release`` from commit 369b12d, was started to show
-the verdict with them; it had not finished when this record was written.
+the verdict with them. It ran in 53 minutes on 7 jobs and gave SIGNOFF PASS (release),
+with all 30 checks that apply passed and ``record`` 20 of 20 (``build/signoff/sccc_release``).
 
 The worst paths, from the sign-off's reports, are in ``runs/r09_worst_paths.txt``. Setup at slow
 (+0.183 ns) ends in the inner SISO's backward array (``shuffle_select[115]`` to ``current[534]``,

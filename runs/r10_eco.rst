@@ -95,5 +95,14 @@ removes their wires and routes them with ``eco/route.tcl``.
 The repair's first round, on the extraction of the routed ECO database, reached setup −0.055 ns
 and hold +0.050 ns at fast on its estimates of the changed nets (166 buffers, 106 cells upsized,
 189 pin swaps, 3 hold buffers), buffered 21 SRAM pins over their limits with the fill margin and
-upsized 3 drivers; 877 nets were then without wires and were routed again. The rest of the stage,
-the fill and final views, and the ECO's sign-off had not run when this record was written.
+upsized 3 drivers; 877 nets were then without wires and were routed again (to no router
+violation, after one antenna repair round).
+
+The second round's extraction read setup −0.158 ns (TNS −0.665 ns), hold +0.212 ns slow and
++0.040 ns fast, no slew and 1 capacitance miss (2 with the fill margin). Its repair reached setup
++0.004 ns on its estimates, and its changes were being routed when this record was written. The fill
+and final views, the banned-cell and frozen-layout checks and the ECO's sign-off had not run.
+
+Each round so far lost setup between its estimate and the extraction of its routing (+0.008 to
+−0.382 ns for the ECO's routing, −0.055 to −0.158 ns for the first repair round's): nets routed
+around the frozen wiring are longer than their estimates.

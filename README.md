@@ -10,8 +10,9 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 ![routed layout, run r09](runs/routed_r09.png)
 
-**Status.** Not signed off. Release 1.0 is the commit that carries this README; its figures come from
-runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 to the commit of this README).
+**Status.** The frozen block is signed off; the ECO is not, so the block as updated for the kit
+is not signed off. Release 1.0 is the commit that carries this README; its figures come from
+runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 onward).
 
 - Frozen block: one `make signoff` from a clean checkout (run r09, 196 minutes of flow on 8
   threads) rebuilt the block from RTL to GDS with the committed scripts, and its `signoff run` on
@@ -19,12 +20,15 @@ runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 to the com
   run r06 then in `runs/signoff.csv` (13,050 excepted endpoints against 13,052 recorded). Every other
   check passed, among them slack in both modes at every corner, electrical, DRC, LVS, IR drop and
   equivalence, and so did the own checks (scan shift, four-state reset, clock tree). `runs/signoff.csv`
-  now holds the figures of r09. A second run, `signoff run signoff/sccc.toml --release` on the same database, had not finished when this README was written.
+  now holds the figures of r09, and `signoff run signoff/sccc.toml --release` on the same database,
+  from commit 369b12d, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
+  not applicable).
 - ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells, repaired timing on estimated
   wiring to +0.008 ns and routed the 58,280 changed nets to no router violation, but the extraction
   of that routing with the updated rules showed setup −0.382 ns, hold −0.006 ns at fast and 10 slew
-  and 16 capacitance misses (run r10). Its repair on the extracted wiring is the ECO's last stage;
-  the ECO database has not been through `signoff run signoff/sccc_eco.toml`, the banned-cell and
+  and 16 capacitance misses (run r10). Its repair on the extracted wiring brought that to setup
+  −0.158 ns, hold +0.040 ns at fast and one capacitance miss after its first round; the second round
+  was routing its changes when this README was written. The ECO database has not been through `signoff run signoff/sccc_eco.toml`, the banned-cell and
   frozen-layout checks or its own checks, so it is not signed off (`signoff/pending`).
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
@@ -35,23 +39,24 @@ of placement with tie cells, scan flops and macros; at 52% utilization the core 
 
 ## Targets and measured results
 
-Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commit the commit of this README, updated kit.
+Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commits 06c7be1 onward,
+updated kit.
 `runs/index.rst` lists every run.
 
 | Target | Specification | Frozen block (r09) | ECO (r10) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | FAIL on `record` only (see Status); `--release` run not finished | not run |
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | −0.382 ns after routing (extraction with the updated rules), in repair |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | not run |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | −0.158 ns on the extracted wiring after the first repair round (−0.382 ns after routing), in repair |
 | `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | \- |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.188 ns slow, −0.006 ns fast after routing, in repair |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.212 ns slow, +0.040 ns fast after the first repair round |
 | Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | not measured |
 | Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.046 ns `clk_core`, 0.478 ns `clk_ahb` (estimate: nominal delays, no port driver, before routing) |
 | Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.458 ns `clk_core`, 0.014 ns `clk_ahb` (same estimate) |
 | SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.098 to 0.325 ns (same estimate) |
 | Static IR drop per rail | ≤ 3% | 0.076% (0.92 mV) on each rail, fed at the TopMetal2 crossings of the integration notes | not measured (grid unchanged by construction) |
-| Slew, capacitance, fanout | Liberty limits | none over | 10 slew and 16 capacitance misses after routing, in repair |
+| Slew, capacitance, fanout | Liberty limits | none over | 1 capacitance miss after the first repair round (10 slew and 16 after routing) |
 | DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | router: 0 violations; KLayout checks not run |
-| Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,270 um² | unchanged by construction; `make check-eco-frozen` not run on it |
+| Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged by construction; `make check-eco-frozen` not run on it |
 | Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 3,506 cells added before routing (2,749 of them the input gates of split replacements); final count not measured |
 | Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0 after replacement (checked in the ECO's stages); `make check-eco-banned` not run on the final ECO database |
 | Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 3 of the 57,674 other cells resized and none moved before routing; not measured after its last stage |
@@ -63,8 +68,8 @@ Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commit the c
 Closed: the reference model and vectors; the RTL at full size, frozen; the testbench (12 runs,
 bit-exact against the model); mutants and coverage, with each survivor's reason in `tb/README.rst`;
 constraints for `func` and `shift`; the flow from synthesis to GDS with scan, the clock tree, routing
-repair on extracted wiring and fill, rebuilt in one pass from a clean checkout (run r09); every
-check of the frozen block's sign-off but `record`; the project's own checks (scan shift through all
+repair on extracted wiring and fill, rebuilt in one pass from a clean checkout (run r09); the frozen
+block's sign-off (SIGNOFF PASS with `--release` on the r09 database); the project's own checks (scan shift through all
 eight chains, four-state reset with the SRAM-enable rule, clock tree at every corner and mode,
 floorplan and scan, feed points), each also run on a bad input by `make check-faults`; the kit
 update's views (`make kit`), the banned-cell count (`make banned-cells`) and the ECO's two checks on
@@ -73,8 +78,6 @@ run r09: abstract and both SDC checks pass).
 
 Open:
 
-- the frozen block's SIGNOFF PASS in a run that compares against its own recorded figures
-  (the `--release` run on r09 had not finished);
 - the ECO: the repair on its extracted wiring, then its sign-off on `signoff/sccc_eco.toml` with the scan shift, clock-tree, banned-cell and frozen-layout checks, and `signoff run --release` on it;
 - the ECO's hand-off views (`make views-eco`), not yet written;
 - the forecast target was not run on the r09 database (the forecast of r08, which differs only in
