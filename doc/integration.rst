@@ -422,6 +422,8 @@ so the port budgets and modes are the same.
 What changes is timing. Under the updated kit (12% more wire capacitance on Metal1 to Metal5) the
 frozen database of run r09 timed with its banned cells replaced gave, before repair, setup −1.043 ns
 at slow and ``clk_core`` insertion 2.046 ns and skew 0.458 ns (nominal delays, no port driver; run
-r10). The ECO's routed figures, and therefore its insertion delays, clock-tree paths and port arcs,
-are in ``runs/r10_eco.rst`` as far as that run went; its own views (``make views-eco``) were not yet
-written, so the views above are the frozen block's.
+r10). The ECO's final database gives setup −0.010 ns at slow on 2 endpoints, hold +0.054 ns at fast,
+``clk_core`` insertion 2.249 ns and skew 0.468 ns, ``clk_ahb`` 0.484 and 0.016 ns (nominal delays, no
+port driver), against 2.205 ns insertion of the frozen block measured with the port driver; its
+outline, macros, pins and grid equal the frozen block's (``make check-eco-frozen``, run r10). Its
+own views (``make views-eco``) were not written yet, so the views above are the frozen block's.

@@ -100,10 +100,10 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 1.330
    * - :doc:`r10_eco`
      - 06c7be1 to 32befcd and later
-     - ECO: replaced, repaired, routed; second repair round on the extracted wiring
-     - −0.158 after the first repair round (−0.382 after routing; updated kit)
-     - −0.665
-     - +0.212 slow, +0.040 fast
+     - ECO to GDS, ECO report and its two checks; sign-off not run
+     - −0.010 (updated kit)
+     - −0.021
+     - +0.212 slow, +0.054 fast
      - \-
      - 0 (router)
      - \-

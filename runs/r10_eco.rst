@@ -100,9 +100,38 @@ violation, after one antenna repair round).
 
 The second round's extraction read setup −0.158 ns (TNS −0.665 ns), hold +0.212 ns slow and
 +0.040 ns fast, no slew and 1 capacitance miss (2 with the fill margin). Its repair reached setup
-+0.004 ns on its estimates, and its changes were being routed when this record was written. The fill
-and final views, the banned-cell and frozen-layout checks and the ECO's sign-off had not run.
++0.004 ns on its estimates and its changes were routed (the stage ended at 01:06 UTC).
 
-Each round so far lost setup between its estimate and the extraction of its routing (+0.008 to
-−0.382 ns for the ECO's routing, −0.055 to −0.158 ns for the first repair round's): nets routed
-around the frozen wiring are longer than their estimates.
+Each round lost setup between its estimate and the extraction of its routing (+0.008 to −0.382 ns
+for the ECO's routing, −0.055 to −0.158 ns for the first repair round's, +0.004 to −0.010 ns for the
+second's): nets routed around the frozen wiring are longer than their estimates.
+
+Final database (``make eco`` ended at 01:09 UTC)
+------------------------------------------------
+
+``build/eco/sccc_eco_timing.txt``, extracted with the updated rules:
+
+::
+
+   clk_core setup slow: worst  -0.010 ns, TNS    -0.021 ns,     2 of 25588 endpoints failing
+   clk_ahb  setup slow: worst   6.447 ns
+   all      hold  slow: worst   0.212 ns;  hold fast: worst   0.054 ns
+   standard cells 92013, 1407666 um2 without fill
+   clocks   slow: clk_core insertion 2.249 ns, skew 0.468 ns
+   clocks   slow: clk_ahb insertion 0.484 ns, skew 0.016 ns
+   clocks   slow: SRAM clock lead 0.136 to 0.357 ns
+   clocks   slow: SRAM input hold slack 0.054 ns
+
+The clock figures are nominal delays without the port's driving cell, as the ECO's stages measure
+them, not the clock-tree check. ``make check-eco-banned``: BANNED CELLS PASS, no banned master.
+``make check-eco-frozen``: FROZEN LAYOUT PASS; outline, 8 macros (master, place, orientation), 164
+pins and the grid (VDD 49,525 and VSS 49,930 shapes and vias) as in the frozen database; of the
+57,674 standard-cell instances of the frozen database that are not fill, macros or banned, 111 have
+another master, none was removed and none moved (a moved cell: same name and master, another
+location or orientation). The 46,298 instances that it counts as added include the fill, which the
+ECO removes and places again under new names.
+
+Not run: ``signoff run signoff/sccc_eco.toml``, the scan-shift and clock-tree checks on the ECO
+database, ``make views-eco``. The 10 ps setup miss is open; the next step is a third repair round
+with a setup margin, since every round lost 10 to 390 ps between its estimate and its routing. The
+layout is ``runs/routed_r10_eco.png``.

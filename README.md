@@ -10,6 +10,8 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 ![routed layout, run r09](runs/routed_r09.png)
 
+The ECO's layout (run r10) is `runs/routed_r10_eco.png`.
+
 **Status.** The frozen block is signed off; the ECO is not, so the block as updated for the kit
 is not signed off. Release 1.0 is the commit that carries this README; its figures come from
 runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 onward).
@@ -23,13 +25,14 @@ runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 onward).
   now holds the figures of r09, and `signoff run signoff/sccc.toml --release` on the same database,
   from commit 369b12d, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
   not applicable).
-- ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells, repaired timing on estimated
-  wiring to +0.008 ns and routed the 58,280 changed nets to no router violation, but the extraction
-  of that routing with the updated rules showed setup −0.382 ns, hold −0.006 ns at fast and 10 slew
-  and 16 capacitance misses (run r10). Its repair on the extracted wiring brought that to setup
-  −0.158 ns, hold +0.040 ns at fast and one capacitance miss after its first round; the second round
-  was routing its changes when this README was written. The ECO database has not been through `signoff run signoff/sccc_eco.toml`, the banned-cell and
-  frozen-layout checks or its own checks, so it is not signed off (`signoff/pending`).
+- ECO on the updated kit: `make eco` on the r09 database (run r10) replaced all 30,542 banned
+  cells, repaired and routed the changes, and repaired twice more on the extraction of its routing.
+  Its final report gives setup −0.010 ns at slow on 2 of 32,631 endpoints (TNS −0.021 ns), hold
+  +0.212 ns slow and +0.054 ns fast. `make check-eco-banned` passes (no banned cell) and `make
+  check-eco-frozen` passes (outline, 8 macros, 164 pins and the grid unchanged; 111 of the 57,674
+  other standard cells given another master, 0.19%, none moved). The ECO database has not been
+  through `signoff run signoff/sccc_eco.toml` or its scan-shift and clock-tree checks, and misses
+  setup by 10 ps, so it is not signed off (`signoff/pending`).
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
@@ -45,21 +48,21 @@ updated kit.
 
 | Target | Specification | Frozen block (r09) | ECO (r10) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | not run |
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | −0.158 ns on the extracted wiring after the first repair round (−0.382 ns after routing), in repair |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | \- |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.212 ns slow, +0.040 ns fast after the first repair round |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | not run; the ECO's own report misses setup by 10 ps |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | −0.010 ns at slow, 2 endpoints (ECO final report, updated rules) |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.212 ns slow, +0.054 ns fast |
 | Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | not measured |
-| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.046 ns `clk_core`, 0.478 ns `clk_ahb` (estimate: nominal delays, no port driver, before routing) |
-| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.458 ns `clk_core`, 0.014 ns `clk_ahb` (same estimate) |
-| SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.098 to 0.325 ns (same estimate) |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.249 ns `clk_core`, 0.484 ns `clk_ahb` (ECO final report: nominal delays, no port driver) |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.468 ns `clk_core`, 0.016 ns `clk_ahb` (same report) |
+| SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.136 to 0.357 ns (same report) |
 | Static IR drop per rail | ≤ 3% | 0.076% (0.92 mV) on each rail, fed at the TopMetal2 crossings of the integration notes | not measured (grid unchanged by construction) |
-| Slew, capacitance, fanout | Liberty limits | none over | 1 capacitance miss after the first repair round (10 slew and 16 after routing) |
+| Slew, capacitance, fanout | Liberty limits | none over | not measured on the final database (1 capacitance miss on the second round's extraction) |
 | DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | router: 0 violations; KLayout checks not run |
-| Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged by construction; `make check-eco-frozen` not run on it |
-| Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 3,506 cells added before routing (2,749 of them the input gates of split replacements); final count not measured |
-| Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0 after replacement (checked in the ECO's stages); `make check-eco-banned` not run on the final ECO database |
-| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 3 of the 57,674 other cells resized and none moved before routing; not measured after its last stage |
+| Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged: `make check-eco-frozen` PASS |
+| Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,013 standard cells (1.408 mm² without fill) |
+| Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0: `make check-eco-banned` PASS |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 111 of 57,674 (0.19%), none moved: `make check-eco-frozen` PASS |
 | Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | not measured |
 | `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
@@ -78,7 +81,9 @@ run r09: abstract and both SDC checks pass).
 
 Open:
 
-- the ECO: the repair on its extracted wiring, then its sign-off on `signoff/sccc_eco.toml` with the scan shift, clock-tree, banned-cell and frozen-layout checks, and `signoff run --release` on it;
+- the ECO: setup −0.010 ns on 2 endpoints in its final report, then its sign-off on
+  `signoff/sccc_eco.toml` with the scan-shift and clock-tree checks, and `signoff run --release` on
+  it;
 - the ECO's hand-off views (`make views-eco`), not yet written;
 - the forecast target was not run on the r09 database (the forecast of r08, which differs only in
   the route repair's last changes, is recorded);
