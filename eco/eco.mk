@@ -14,6 +14,12 @@ ECO_SIGNOFF_OUT ?= build/signoff/sccc_eco
 # Margins of the repair on estimated wiring: setup at the slow corner, hold at both
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
+# Setup margin of the repair rounds on the routed wiring: in run r10 the routing of a round's
+# changes lost 103 ps (round 1) and 14 ps (round 2) against the slack that the round's repair had
+# reached on its estimates, so the repair aims 0.1 ns above the target. At most ECO_ROUTE_ROUNDS
+# rounds run; the first whose extraction is clean ends the stage.
+ECO_ROUTE_SETUP_MARGIN ?= 0.1
+ECO_ROUTE_ROUNDS ?= 4
 
 ECO_DIR = $(abspath $(ECO_WORK))
 ECO_RESULTS = $(ECO_DIR)/results
@@ -62,7 +68,7 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
 
 $(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
-	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),margin $(ECO_HOLD_MARGIN))
+	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),margins $(ECO_ROUTE_SETUP_MARGIN) $(ECO_HOLD_MARGIN) rounds $(ECO_ROUTE_ROUNDS))
 
 $(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_repair.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL_INPUTS))
@@ -89,30 +95,34 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_STAMPS)/route
 	ECO_INPUT=eco_2_repair ECO_OUTPUT=eco_3_route \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_3_route
 
-# Repair on the extraction of the routed wiring, at most two rounds, each from the extraction of
-# the last one's wiring and with its changed nets routed by route.tcl; a round whose extraction is
-# clean passes its database on unchanged
+# Repair on the extraction of the routed wiring, in rounds, each from the extraction of the last
+# one's wiring and with its changed nets routed by route.tcl. The first round whose extraction is
+# clean passes its database on unchanged and ends the stage; if none is clean after
+# ECO_ROUTE_ROUNDS rounds, the last round's routed database is passed on and the final report
+# shows what is left.
 $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
+	rm -f $(ECO_RESULTS)/eco_4_repair_*
 	cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_4_repair_0.odb
 	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/eco_4_repair_0.sdc
-	for round in 1 2; do \
+	last=0; \
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract_$$round && \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$${round}_placed \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair_$$round \
 	  || exit 1; \
 	  if [ -f $(ECO_RESULTS)/eco_4_repair_$${round}_placed.clean ]; then \
-	    cp $(ECO_RESULTS)/eco_4_repair_$${round}_placed.odb $(ECO_RESULTS)/eco_4_repair_$$round.odb && \
-	    cp $(ECO_RESULTS)/eco_4_repair_$${round}_placed.sdc $(ECO_RESULTS)/eco_4_repair_$$round.sdc || exit 1; \
-	  else \
-	    ECO_INPUT=eco_4_repair_$${round}_placed ECO_OUTPUT=eco_4_repair_$$round \
-	      $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route_$$round \
-	    || exit 1; \
+	    last=$$((round - 1)); break; \
 	  fi; \
-	done
-	cp $(ECO_RESULTS)/eco_4_repair_2.sdc $(ECO_RESULTS)/eco_4_repair.sdc
-	cp $(ECO_RESULTS)/eco_4_repair_2.odb $@
+	  ECO_INPUT=eco_4_repair_$${round}_placed ECO_OUTPUT=eco_4_repair_$$round \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route_$$round \
+	  || exit 1; \
+	  last=$$round; \
+	done; \
+	echo "ECO route repair: database of round $$last passed on"; \
+	cp $(ECO_RESULTS)/eco_4_repair_$$last.sdc $(ECO_RESULTS)/eco_4_repair.sdc && \
+	cp $(ECO_RESULTS)/eco_4_repair_$$last.odb $@
 
 # Fill and the final views: database, DEF, netlist, SDC, GDS, then extraction at every corner, the
 # timing summary and a picture. The summary is written last, so it stands for a whole stage.

@@ -35,6 +35,7 @@ read_routed $spef
 source [file join [file dirname [info script]] timing.tcl]
 utl::info FLW 981 "Routed, extracted: [timing_summary]"
 
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$fill_slew == 0 && $fill_capacitance == 0 && [worst_slack -max] >= 0
     && [worst_slack -min] >= $hold_margin} {
@@ -101,8 +102,9 @@ foreach iterm $violating_pins {
   }
 }
 
-# Buffers are not removed: the merge of two nets stopped the incremental router here (GRT-0013)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+# Buffers are not removed: the merge of two nets stopped the incremental router here (GRT-0013).
+# The setup margin covers what the routing of the changes loses against their estimates.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 utl::info FLW 981 "Timing repair: [timing_summary]"
 
