@@ -14,12 +14,13 @@ ECO_SIGNOFF_OUT ?= build/signoff/sccc_eco
 # Margins of the repair on estimated wiring: setup at the slow corner, hold at both
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
-# Setup margin of the repair rounds on the routed wiring: in run r10 the routing of a round's
-# changes lost 103 ps (round 1) and 14 ps (round 2) against the slack that the round's repair had
-# reached on its estimates, so the repair aims 0.1 ns above the target. At most ECO_ROUTE_ROUNDS
-# rounds run; the first whose extraction is clean ends the stage.
-ECO_ROUTE_SETUP_MARGIN ?= 0.1
-ECO_ROUTE_ROUNDS ?= 4
+# Setup margins of the repair rounds on the routed wiring, one a round. In run r10 the routing of
+# each round's changes lost slack against the estimates of its repair: 103 ps in the first round
+# (166 buffers on 495 endpoints) and 14 ps in the second (15 buffers on 26 endpoints). The later,
+# small rounds aim 0.05 ns above the target. The first keeps no margin: at 0.1 ns its repair took
+# 1,039 endpoints and went from -0.108 ns back to -0.387 ns (run r11's first attempt), where at 0 it
+# reached -0.055 ns. The first round whose extraction is clean ends the stage.
+ECO_ROUTE_SETUP_MARGINS ?= 0 0.05 0.05 0.05
 
 ECO_DIR = $(abspath $(ECO_WORK))
 ECO_RESULTS = $(ECO_DIR)/results
@@ -68,7 +69,7 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
 
 $(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
-	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),margins $(ECO_ROUTE_SETUP_MARGIN) $(ECO_HOLD_MARGIN) rounds $(ECO_ROUTE_ROUNDS))
+	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),hold $(ECO_HOLD_MARGIN) setup $(ECO_ROUTE_SETUP_MARGINS))
 
 $(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_repair.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL_INPUTS))
@@ -97,19 +98,20 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_STAMPS)/route
 
 # Repair on the extraction of the routed wiring, in rounds, each from the extraction of the last
 # one's wiring and with its changed nets routed by route.tcl. The first round whose extraction is
-# clean passes its database on unchanged and ends the stage; if none is clean after
-# ECO_ROUTE_ROUNDS rounds, the last round's routed database is passed on and the final report
-# shows what is left.
+# clean passes its database on unchanged and ends the stage; if none is clean after the last
+# round of ECO_ROUTE_SETUP_MARGINS, the last round's routed database is passed on and the final
+# report shows what is left.
 $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 	rm -f $(ECO_RESULTS)/eco_4_repair_*
 	cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_4_repair_0.odb
 	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/eco_4_repair_0.sdc
-	last=0; \
-	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	last=0; round=0; \
+	for margin in $(ECO_ROUTE_SETUP_MARGINS); do \
+	  round=$$((round + 1)); \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract_$$round && \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$${round}_placed \
-	    ECO_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$$margin ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair_$$round \
 	  || exit 1; \
 	  if [ -f $(ECO_RESULTS)/eco_4_repair_$${round}_placed.clean ]; then \
