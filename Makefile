@@ -53,18 +53,16 @@ check-floorplan: flow-check
 
 feed-points: $(FLOORPLAN_ODB)
 
-# Whole sign-off from a clean checkout: the frozen block, the flow to GDS, the command and the own
-# checks; then its kit-update ECO, the command with the ECO's configuration and the own checks on
-# the ECO database. Each step runs even if an earlier one fails, and the target fails if any did.
+# Whole sign-off from a clean checkout: the frozen block's flow to GDS; then side by side the
+# command and the own checks on the frozen block, and its kit-update ECO with the command on the
+# ECO's configuration and the own checks on the ECO database (8 threads each). Both branches run
+# to their end even if the other fails, and the target fails if either did.
 RESULTS = build/flow/results/ihp-sg13g2/sccc/base
 
 .PHONY: signoff-frozen
 
-signoff:
-	status=0; \
-	$(MAKE) signoff-frozen || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+signoff: final
+	$(MAKE) --jobs=2 --keep-going --output-sync=line signoff-frozen eco-signoff
 
 signoff-frozen: final
 	status=0; \

@@ -136,9 +136,9 @@ The whole sign-off from a clean checkout:
 
     make signoff
 
-It runs `make signoff-frozen`, then `make eco-signoff`, and fails if either does. `signoff-frozen`
-runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09), the whole `signoff run` on
-`signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
+It runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09), then `make
+signoff-frozen` and `make eco-signoff` side by side, and fails if either does. `signoff-frozen`
+runs the whole `signoff run` on `signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
 four-state reset checks and the clock-tree measurement on the routed database. `eco-signoff` runs
 the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair on the extracted
 wiring, fill), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
