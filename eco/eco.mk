@@ -14,13 +14,15 @@ ECO_SIGNOFF_OUT ?= build/signoff/sccc_eco
 # Margins of the repair on estimated wiring: setup at the slow corner, hold at both
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
-# Setup margins of the repair rounds on the routed wiring, one a round. In run r10 the routing of
-# each round's changes lost slack against the estimates of its repair: 103 ps in the first round
-# (166 buffers on 495 endpoints) and 14 ps in the second (15 buffers on 26 endpoints). The later,
-# small rounds aim 0.05 ns above the target. The first keeps no margin: at 0.1 ns its repair took
-# 1,039 endpoints and went from -0.108 ns back to -0.387 ns (run r11's first attempt), where at 0 it
-# reached -0.055 ns. The first round whose extraction is clean ends the stage.
-ECO_ROUTE_SETUP_MARGINS ?= 0 0.05 0.05 0.05
+# Repair rounds on the routed wiring, one word a round: the resizer's moves (all, or size only)
+# and the setup margin in ns. The first two rounds repair with every move at no margin, as in run
+# r10 (-0.382 to -0.158 to -0.010 ns once routed). With a margin, the repair on estimated nets
+# diverged in every round that tried it (run r11's attempts: 0.1 ns in the first round, 0.05 ns in
+# the second and third), since estimates of nets that the global router failed to restore read up
+# to 0.35 ns low. The later rounds only resize, on the extracted parasitics, aiming 0.05 ns above
+# the target; a resized cell keeps its nets, so its routing loses little. The first round whose
+# extraction is clean ends the stage.
+ECO_ROUTE_REPAIRS ?= all:0 all:0 size:0.05 size:0.05
 
 ECO_DIR = $(abspath $(ECO_WORK))
 ECO_RESULTS = $(ECO_DIR)/results
@@ -69,7 +71,7 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
 
 $(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
-	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),hold $(ECO_HOLD_MARGIN) setup $(ECO_ROUTE_SETUP_MARGINS))
+	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),hold $(ECO_HOLD_MARGIN) rounds $(ECO_ROUTE_REPAIRS))
 
 $(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_repair.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL_INPUTS))
@@ -99,19 +101,19 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_STAMPS)/route
 # Repair on the extraction of the routed wiring, in rounds, each from the extraction of the last
 # one's wiring and with its changed nets routed by route.tcl. The first round whose extraction is
 # clean passes its database on unchanged and ends the stage; if none is clean after the last
-# round of ECO_ROUTE_SETUP_MARGINS, the last round's routed database is passed on and the final
+# round of ECO_ROUTE_REPAIRS, the last round's routed database is passed on and the final
 # report shows what is left.
 $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 	rm -f $(ECO_RESULTS)/eco_4_repair_*
 	cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_4_repair_0.odb
 	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/eco_4_repair_0.sdc
 	last=0; round=0; \
-	for margin in $(ECO_ROUTE_SETUP_MARGINS); do \
+	for repair in $(ECO_ROUTE_REPAIRS); do \
 	  round=$$((round + 1)); \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract_$$round && \
 	  ECO_INPUT=eco_4_repair_$$((round - 1)) ECO_OUTPUT=eco_4_repair_$${round}_placed \
-	    ECO_SETUP_MARGIN=$$margin ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_REPAIR_MOVES=$${repair%:*} ECO_SETUP_MARGIN=$${repair#*:} ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair_$$round \
 	  || exit 1; \
 	  if [ -f $(ECO_RESULTS)/eco_4_repair_$${round}_placed.clean ]; then \

@@ -8,13 +8,25 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
+# ECO_REPAIR_MOVES: "all" lets the resizer buffer, clone, swap pins and resize, with the nets that
+# it changes estimated on global routes; "size" lets it only resize, so that every net keeps its
+# wires and its extracted parasitics, and no estimate enters its decisions. In "all", the global
+# router could not restore the routes of some nets when the resizer took a move back (GRT-0304),
+# and their estimates then read up to 0.35 ns of setup slack too low, so that the repair chased
+# misses that did not exist (run r11's attempts).
+set moves $::env(ECO_REPAIR_MOVES)
+if {$moves ni {all size}} {
+  error "ECO_REPAIR_MOVES is $moves, not all or size"
+}
+
 # Fresh global routes of every net, since the ECO's incremental routing left guides that no longer
-# cover all pins. Nets that the repair changes are estimated on them, as in the flow's first round;
-# with placement estimates instead, repair_timing crashed here (signal 11).
+# cover all pins; without them, resizing crashed in the router's callback (signal 11).
 source [file join [file dirname [info script]] .. flow route_layers.tcl]
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
-global_route -start_incremental
-estimate_parasitics -global_routing
+if {$moves eq "all"} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 
 source [file join [file dirname [info script]] .. flow extraction.tcl]
 set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
@@ -103,8 +115,13 @@ foreach iterm $violating_pins {
 }
 
 # Buffers are not removed: the merge of two nets stopped the incremental router here (GRT-0013).
-# The setup margin covers what the routing of the changes loses against their estimates.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+# The setup margin covers what the routing of the changes loses against the repair's figures.
+if {$moves eq "all"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 utl::info FLW 981 "Timing repair: [timing_summary]"
 
