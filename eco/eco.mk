@@ -23,6 +23,9 @@ ECO_HOLD_MARGIN ?= 0.05
 # the target; a resized cell keeps its nets, so its routing loses little. The first round whose
 # extraction is clean ends the stage.
 ECO_ROUTE_REPAIRS ?= all:0 all:0 size:0.05 size:0.05
+# Rounds of the fanout repair after them, each followed by a resizing round at this setup margin
+ECO_FANOUT_ROUNDS ?= 1 2 3
+ECO_FANOUT_SETUP_MARGIN ?= 0.05
 
 ECO_DIR = $(abspath $(ECO_WORK))
 ECO_RESULTS = $(ECO_DIR)/results
@@ -46,7 +49,10 @@ ECO_ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk $(ECO_RESU
 ECO_ROUTE_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_3_route.odb \
   $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl route.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
-ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
+ECO_FANOUT_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl fanout.tcl route_repair.tcl route.tcl timing.tcl) \
+  $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
+ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_fanout.odb \
   $(addprefix $(ECO_SCRIPTS)/,finish.tcl report.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl final_report.tcl)
 
@@ -73,7 +79,10 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
 $(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),hold $(ECO_HOLD_MARGIN) rounds $(ECO_ROUTE_REPAIRS))
 
-$(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_repair.odb FORCE
+$(ECO_STAMPS)/fanout: $(ECO_RESULTS)/eco_4_repair.odb FORCE
+	$(call eco_stamp,$(ECO_FANOUT_INPUTS),hold $(ECO_HOLD_MARGIN) rounds $(ECO_FANOUT_ROUNDS) resize $(ECO_FANOUT_SETUP_MARGIN))
+
+$(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_fanout.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL_INPUTS))
 
 # Banned cells replaced in place on a copy of the frozen database, then legalized with every other
@@ -128,11 +137,59 @@ $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 	cp $(ECO_RESULTS)/eco_4_repair_$$last.sdc $(ECO_RESULTS)/eco_4_repair.sdc && \
 	cp $(ECO_RESULTS)/eco_4_repair_$$last.odb $@
 
+# Fanout repair on the routed wiring (eco/fanout.tcl): in run r11 the sign-off electrical check
+# found 9 drivers with 9 to 12 load pins against the Liberty limit of 8, from replacements that
+# tie one net to two inputs and from the routers' antenna diodes. A round buffers the drivers over
+# the limit and routes the changed nets, then repairs setup by resizing only on the extraction of
+# that routing and routes again what it changed. The first round in which neither finds anything
+# ends the stage; after the last round, its database is passed on and sign-off shows what is left.
+$(ECO_RESULTS)/eco_4_fanout.odb: $(ECO_STAMPS)/fanout
+	rm -f $(ECO_RESULTS)/eco_4_fanout_*
+	cp $(ECO_RESULTS)/eco_4_repair.odb $(ECO_RESULTS)/eco_4_fanout_0.odb
+	cp $(ECO_RESULTS)/eco_4_repair.sdc $(ECO_RESULTS)/eco_4_fanout_0.sdc
+	last=0; \
+	for round in $(ECO_FANOUT_ROUNDS); do \
+	  stem=eco_4_fanout_$$round; input=eco_4_fanout_$$last; \
+	  ECO_INPUT=$$input $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl \
+	    RUN_LOG_NAME_STEM=$${stem}_extract && \
+	  ECO_INPUT=$$input ECO_OUTPUT=$${stem}_buffered \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/fanout.tcl RUN_LOG_NAME_STEM=$${stem}_buffer \
+	  || exit 1; \
+	  routed=$$input; \
+	  if [ ! -f $(ECO_RESULTS)/$${stem}_buffered.clean ]; then \
+	    routed=$${stem}_routed; \
+	    ECO_INPUT=$${stem}_buffered ECO_OUTPUT=$$routed \
+	      $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=$${stem}_route && \
+	    ECO_INPUT=$$routed $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl \
+	      RUN_LOG_NAME_STEM=$${stem}_extract_routed \
+	    || exit 1; \
+	  fi; \
+	  ECO_INPUT=$$routed ECO_OUTPUT=$${stem}_resized ECO_REPAIR_MOVES=size \
+	    ECO_SETUP_MARGIN=$(ECO_FANOUT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=$${stem}_resize \
+	  || exit 1; \
+	  if [ -f $(ECO_RESULTS)/$${stem}_resized.clean ]; then \
+	    cp $(ECO_RESULTS)/$$routed.odb $(ECO_RESULTS)/$$stem.odb && \
+	    cp $(ECO_RESULTS)/$$routed.sdc $(ECO_RESULTS)/$$stem.sdc || exit 1; \
+	  else \
+	    ECO_INPUT=$${stem}_resized ECO_OUTPUT=$$stem \
+	      $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=$${stem}_route_resized \
+	    || exit 1; \
+	  fi; \
+	  last=$$round; \
+	  if [ -f $(ECO_RESULTS)/$${stem}_buffered.clean ] && [ -f $(ECO_RESULTS)/$${stem}_resized.clean ]; then \
+	    break; \
+	  fi; \
+	done; \
+	echo "ECO fanout repair: database of round $$last passed on"; \
+	cp $(ECO_RESULTS)/eco_4_fanout_$$last.sdc $(ECO_RESULTS)/eco_4_fanout.sdc && \
+	cp $(ECO_RESULTS)/eco_4_fanout_$$last.odb $@
+
 # Fill and the final views: database, DEF, netlist, SDC, GDS, then extraction at every corner, the
 # timing summary and a picture. The summary is written last, so it stands for a whole stage.
 $(ECO_DIR)/sccc_eco_timing.txt: $(ECO_STAMPS)/final
 	rm -f $@
-	ECO_INPUT=eco_4_repair $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=eco_5_finish
+	ECO_INPUT=eco_4_fanout $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=eco_5_finish
 	$(ECO_ORFS) do-gds
 	QT_QPA_PLATFORM=offscreen ECO_INPUT=6_final SCCC_REPORT=$@.new SCCC_IMAGE=$(ECO_DIR)/sccc_eco.png \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=eco_5_report
