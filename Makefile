@@ -54,15 +54,19 @@ check-floorplan: flow-check
 feed-points: $(FLOORPLAN_ODB)
 
 # Whole sign-off from a clean checkout: the frozen block's flow to GDS; then side by side the
-# command and the own checks on the frozen block, and its kit-update ECO with the command on the
-# ECO's configuration and the own checks on the ECO database (8 threads each). Both branches run
-# to their end even if the other fails, and the target fails if either did.
+# command and the own checks on the frozen block, and the kit-update ECO's stages (8 threads
+# each); then the command on the ECO's configuration and the own checks on the ECO database. A
+# sign-off run takes up to 18 GB, so the two are not run side by side. Each step runs even if an
+# earlier one fails, and the target fails if any did.
 RESULTS = build/flow/results/ihp-sg13g2/sccc/base
 
 .PHONY: signoff-frozen
 
 signoff: final
-	$(MAKE) --jobs=2 --keep-going --output-sync=line signoff-frozen eco-signoff
+	status=0; \
+	$(MAKE) --jobs=2 --keep-going --output-sync=line signoff-frozen eco || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 signoff-frozen: final
 	status=0; \

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work, by reading it against the requirements and working
 concrete cases through it. A second reading of the plan added cases S1 to S3, and a reading of the
-routed results of runs r06 and r08 added L1 to L7. Severity is that of
+routed results of runs r06 and r08 added L1 to L7, and the ECO's runs r10 and r11 added L8 and L9. Severity is that of
 the fault before its fix. The last column names the test or run that covers each finding; the
 testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
 
@@ -181,3 +181,23 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
        database side by side after it. The flow through placement (about 21 minutes at 8 threads,
        placement 16) is the floor while the frozen flow stays as it is.
      - ``.ci/run`` (time in the README).
+   * - L8
+     - The ECO's repair rounds on the routed wiring lost 14 to 103 ps to the routing of their
+       changes (run r10); with a setup margin to cover that, the repair diverged (run r11): the
+       global router failed to restore the routes of nets whose moves were taken back (GRT-0304),
+       their estimates read up to 0.35 ns low, and the repair chased misses that did not exist.
+     - high
+     - Two rounds with every move at no margin, then rounds that only resize, on the extracted
+       parasitics with no estimate, at a 0.05 ns margin (``ECO_ROUTE_REPAIRS``).
+     - Run r11: −0.010 to +0.050 ns by resizing 14 cells, +0.038 ns once routed.
+   * - L9
+     - Sign-off of the ECO database found 9 drivers with 9 to 12 load pins against the Liberty limit
+       of 8 (run r11): replacements that tie one net to two inputs of an a22oi, and antenna diodes
+       that the routers' repair adds to long nets, count as load pins. The resizer's electrical
+       repair in the ECO's second stage mended 471 fanout misses but left such a net that reaches 12
+       pins through 6 cells.
+     - medium
+     - A fanout stage after the repair rounds (``eco/fanout.tcl``) gives each driver over the limit
+       a buffer for the loads with the most setup slack, each diode moving with the load nearest to
+       it, then routes and resizes on the new extraction.
+     - Sign-off ``electrical`` on the ECO database.

@@ -26,13 +26,19 @@ runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 onward).
   from commit 369b12d, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
   not applicable).
 - ECO on the updated kit: `make eco` on the r09 database (run r10) replaced all 30,542 banned
-  cells, repaired and routed the changes, and repaired twice more on the extraction of its routing.
-  Its final report gives setup −0.010 ns at slow on 2 of 32,631 endpoints (TNS −0.021 ns), hold
-  +0.212 ns slow and +0.054 ns fast. `make check-eco-banned` passes (no banned cell) and `make
-  check-eco-frozen` passes (outline, 8 macros, 164 pins and the grid unchanged; 111 of the 57,674
-  other standard cells given another master, 0.19%, none moved). The ECO database has not been
-  through `signoff run signoff/sccc_eco.toml` or its scan-shift and clock-tree checks, and misses
-  setup by 10 ps, so it is not signed off (`signoff/pending`).
+  cells, repaired and routed the changes, and repaired twice more on the extraction of its routing,
+  leaving setup −0.010 ns. Run r11 (commit 2c191e1) ran the repair on the routed wiring again, two
+  rounds with every move and two that only resize: setup +0.038 ns at slow, hold +0.212 ns slow and
+  +0.054 ns fast, on the ECO's own extraction with the updated rules. Its `signoff run` on
+  `signoff/sccc_eco.toml` passed every check up to power except `electrical`: 9 drivers carry 9 to
+  12 load pins against the Liberty limit of 8 (doubled inputs of replacements, antenna diodes). The
+  run was then ended by the kernel for want of memory, so DRC, LVS and the record were not judged;
+  the scan shift and clock-tree checks passed on that database. A fanout stage (commit 26ad4f8)
+  buffers those drivers and is being run; until its database passes sign-off, the ECO is not
+  signed off (`signoff/pending`).
+- Clean rebuild (run r12, commit 150d3f9): the flow from an empty build folder gave the r09
+  database bit for bit; its sign-off passed every check that it reached and was then ended for
+  want of memory beside the ECO's sign-off.
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
@@ -137,7 +143,9 @@ The whole sign-off from a clean checkout:
     make signoff
 
 It runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09), then `make
-signoff-frozen` and `make eco-signoff` side by side, and fails if either does. `signoff-frozen`
+signoff-frozen` beside the ECO's stages (`make eco`), then `make eco-signoff`, and fails if any of
+them does. A sign-off run takes up to 18 GB of memory; two side by side did not fit in 47 GB
+(run r12). `signoff-frozen`
 runs the whole `signoff run` on `signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
 four-state reset checks and the clock-tree measurement on the routed database. `eco-signoff` runs
 the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair on the extracted
