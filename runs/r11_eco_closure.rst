@@ -92,20 +92,66 @@ round lost 12 ps to routing (+0.050 to +0.038 ns), where the rounds with buffers
 14 ps. The routers ended each round with no violation and no antenna violation. The stage, with
 fill, GDS and the final report, ended at 06:07 UTC (1 h 54 min).
 
+Sign-off of the round-4 database
+--------------------------------
+
+``make eco-signoff SIGNOFF_ARGS=--record`` (commit 2c191e1, 06:08 UTC) ran ``signoff run`` on
+``signoff/sccc_eco.toml`` beside the frozen sign-off of run r12. Every check that it reached passed
+(lock, design, placement, size, structure, antenna, bench, grid, crossings, equiv, coverage,
+parasitics, slack with 42 items, corners, frozen, exceptions, clocks, constrained, sdc, macros,
+routing, power) except ``electrical``, 13 of 19 items: 9 drivers with 9 to 12 load pins against
+the Liberty fanout limit of 8, in both modes at every corner. At 06:56 UTC the kernel ended the
+run's main process for want of memory (17.8 GB resident, with run r12's sign-off of 17.3 GB and two
+routing sessions beside it), so DRC, LVS and record were not judged on it. The own checks then
+passed on that database: scan shift (8 chains, 8,451 flops), clock tree, no banned cell, and the
+frozen layout (123 of 57,674 other cells with another master, 0.21%, none moved).
+
+The nine nets, read in the database: a replacement a22oi takes one net on both B1 and B2, so six
+replaced cells give 12 load pins (``place39679``); antenna diodes added by the routers' repair
+count as load pins too (``_214453_`` drives 3 cells and 9 diodes). The resizer's electrical repair
+in the ECO's second stage mended 471 fanout misses but left such a net.
+
+Fanout stage
+------------
+
+``eco/fanout.tcl`` (commit 26ad4f8) gives each driver over the limit one ``sg13g2_buf_2`` for the
+load cells with the most setup slack, each diode moving with the load nearest to it, at the centre
+of the cells that it drives, with every other cell locked; the changed nets are routed, then a
+resizing round (``size : 0.05``) runs on the new extraction. Run on the round-4 database
+(06:24 to 07:26 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - buffering
+     - 9 drivers over the limit, 9 buffers, 2 to 7 load pins moved each; 18 nets routed, 0
+       violations, 0 antenna violations
+   * - extraction of that routing
+     - setup −0.667 ns, TNS −350.6 ns on 1,334 endpoints, the worst at the backward array's
+       registers: drive 2 was too weak for some of the moved loads
+   * - resizing round
+     - 7 cells upsized, among them ``eco_fanout_buffer_1`` (net ``_061817_``) to drive 16 and
+       ``eco_fanout_buffer_6`` to drive 4; setup back to +0.038 ns; 9 nets routed again
+   * - second round
+     - no driver over the limit; setup +0.038 ns, hold +0.210 ns slow and +0.054 ns fast, no slew or
+       capacitance miss with the fill margin; the stage ends
+
 Final database
 --------------
 
-``build/eco/sccc_eco_timing.txt``:
+``build/eco/sccc_eco_timing.txt`` after the fanout stage:
 
 ::
 
    clk_core setup slow: worst   0.038 ns, TNS     0.000 ns,     0 of 25588 endpoints failing
    clk_ahb  setup slow: worst   6.447 ns, TNS     0.000 ns,     0 of   285 endpoints failing
-   all      hold  slow: worst   0.212 ns;  setup fast: worst 2.799 ns;  hold fast: worst 0.054 ns
-   standard cells 92017, 1407782 um2 without fill
-   clocks   slow: clk_core insertion 2.249 ns, skew 0.468 ns
+   all      hold  slow: worst   0.210 ns;  setup fast: worst 2.800 ns;  hold fast: worst 0.054 ns
+   standard cells 92026, 1407933 um2 without fill
+   clocks   slow: clk_core insertion 2.251 ns, skew 0.470 ns
    clocks   slow: clk_ahb insertion 0.484 ns, skew 0.016 ns
-   clocks   slow: SRAM clock lead 0.136 to 0.356 ns
+   clocks   slow: SRAM clock lead 0.136 to 0.357 ns
    clocks   slow: SRAM input hold slack 0.054 ns
 
 The clock figures are nominal delays without the port's driving cell, as the ECO's stages measure
