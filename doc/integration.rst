@@ -422,8 +422,12 @@ so the port budgets and modes are the same.
 What changes is timing. Under the updated kit (12% more wire capacitance on Metal1 to Metal5) the
 frozen database of run r09 timed with its banned cells replaced gave, before repair, setup −1.043 ns
 at slow and ``clk_core`` insertion 2.046 ns and skew 0.458 ns (nominal delays, no port driver; run
-r10). The ECO's final database gives setup −0.010 ns at slow on 2 endpoints, hold +0.054 ns at fast,
-``clk_core`` insertion 2.249 ns and skew 0.468 ns, ``clk_ahb`` 0.484 and 0.016 ns (nominal delays, no
-port driver), against 2.205 ns insertion of the frozen block measured with the port driver; its
-outline, macros, pins and grid equal the frozen block's (``make check-eco-frozen``, run r10). Its
-own views (``make views-eco``) were not written yet, so the views above are the frozen block's.
+r10). The ECO's final database (run r11) gives setup +0.038 ns at slow, hold +0.210 ns at slow and
++0.054 ns at fast, ``clk_core`` insertion 2.251 ns and skew 0.470 ns, ``clk_ahb`` 0.484 and 0.016 ns
+(its own report: nominal delays, no port driver), against 2.205 ns insertion of the frozen block
+measured with the port driver. Its outline, macros, pins and grid equal the frozen block's (``make
+check-eco-frozen``, run r11), and the SDC that its views hand over equals the same mode
+constraints as the frozen block's (the SDC check). The nine buffers of the ECO's fanout stage stand
+inside the core and change no port. ``make views-eco`` wrote its views on run r11 (abstract and
+both SDC checks pass, 14 minutes on two threads): the abstract and the pin order are the frozen
+block's, while the GDS, netlist, timing models and parasitics are the ECO's own.

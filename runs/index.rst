@@ -107,3 +107,21 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - \-
      - 0 (router)
      - \-
+   * - :doc:`r11_eco_closure`
+     - a66a3bd to 26ad4f8
+     - ECO repair rounds again, fanout stage, ECO to GDS, ECO sign-off
+     - +0.038 (updated kit)
+     - 0
+     - +0.210 slow, +0.054 fast
+     - \-
+     - 0 (router)
+     - 1.408
+   * - :doc:`r12_clean_rebuild`
+     - 150d3f9
+     - GDS from a clean checkout, equal to r09; sign-off stopped for memory
+     - +0.183
+     - 0
+     - +0.160 slow, +0.070 fast
+     - 0
+     - 0 (router)
+     - 1.330

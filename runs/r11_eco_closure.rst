@@ -157,3 +157,16 @@ Final database
 The clock figures are nominal delays without the port's driving cell, as the ECO's stages measure
 them; the clock-tree check below measures them as sign-off does. The layout is
 ``runs/routed_r11_eco.png``.
+
+Sign-off of the final database
+------------------------------
+
+``make eco-signoff SIGNOFF_ARGS=--record`` (commit 26ad4f8, 07:26 UTC) ran the final stage and then
+``signoff run`` on ``signoff/sccc_eco.toml`` alone on the machine. By 09:00 UTC it had passed 28
+checks: lock, design, size, placement, structure, antenna, bench, grid, equiv, crossings, coverage,
+parasitics, electrical (19 of 19), slack (42 of 42), corners, frozen, exceptions, constrained,
+clocks, sdc, macros, gatesim, routing, power, mutants, ir, lvs and rtl; rebuilt is not applicable.
+DRC was still running, with the record and the own checks after it, when this record was written.
+``make views-eco`` on the final database passed its abstract check and both SDC checks (07:30 to
+07:44 UTC).
+

@@ -10,35 +10,36 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 ![routed layout, run r09](runs/routed_r09.png)
 
-The ECO's layout (run r10) is `runs/routed_r10_eco.png`.
+The ECO's layout (run r11) is `runs/routed_r11_eco.png`.
 
-**Status.** The frozen block is signed off; the ECO is not, so the block as updated for the kit
-is not signed off. Release 1.0 is the commit that carries this README; its figures come from
-runs r09 (frozen block, commit 78e36cf) and r10 (ECO, commits 06c7be1 onward).
+**Status.** The frozen block is signed off. The ECO for the kit update meets timing and every
+sign-off check that has ended on it; its sign-off is not yet decided, since at this commit its
+`signoff run` on `signoff/sccc_eco.toml` had passed 28 checks and was still running DRC, with the
+record and the own checks after it. So the block as updated for the kit is not signed off.
+`signoff run --release` has not been run on the ECO. Release 1.0 is the commit that carries this README; its
+figures come from runs r09 (frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8)
+and r12 (clean rebuild, commit 150d3f9).
 
 - Frozen block: one `make signoff` from a clean checkout (run r09, 196 minutes of flow on 8
-  threads) rebuilt the block from RTL to GDS with the committed scripts, and its `signoff run` on
-  `signoff/sccc.toml` failed only the `record` check, which compared the run's figures with those of
-  run r06 then in `runs/signoff.csv` (13,050 excepted endpoints against 13,052 recorded). Every other
-  check passed, among them slack in both modes at every corner, electrical, DRC, LVS, IR drop and
-  equivalence, and so did the own checks (scan shift, four-state reset, clock tree). `runs/signoff.csv`
-  now holds the figures of r09, and `signoff run signoff/sccc.toml --release` on the same database,
-  from commit 369b12d, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
-  not applicable).
-- ECO on the updated kit: `make eco` on the r09 database (run r10) replaced all 30,542 banned
-  cells, repaired and routed the changes, and repaired twice more on the extraction of its routing,
-  leaving setup −0.010 ns. Run r11 (commit 2c191e1) ran the repair on the routed wiring again, two
-  rounds with every move and two that only resize: setup +0.038 ns at slow, hold +0.212 ns slow and
-  +0.054 ns fast, on the ECO's own extraction with the updated rules. Its `signoff run` on
-  `signoff/sccc_eco.toml` passed every check up to power except `electrical`: 9 drivers carry 9 to
-  12 load pins against the Liberty limit of 8 (doubled inputs of replacements, antenna diodes). The
-  run was then ended by the kernel for want of memory, so DRC, LVS and the record were not judged;
-  the scan shift and clock-tree checks passed on that database. A fanout stage (commit 26ad4f8)
-  buffers those drivers and is being run; until its database passes sign-off, the ECO is not
-  signed off (`signoff/pending`).
-- Clean rebuild (run r12, commit 150d3f9): the flow from an empty build folder gave the r09
-  database bit for bit; its sign-off passed every check that it reached and was then ended for
-  want of memory beside the ECO's sign-off.
+  threads) rebuilt the block from RTL to GDS, and its `signoff run` on `signoff/sccc.toml` failed
+  only the `record` check, which compared with run r06's figures then in `runs/signoff.csv`.
+  `runs/signoff.csv` now holds the figures of r09, and `signoff run signoff/sccc.toml --release` on
+  the same database, from commit 369b12d, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt,
+  levels and faults not applicable). The own checks pass (scan shift, four-state reset, clock tree).
+- Clean rebuild (run r12): `make signoff` from a clean clone of commit 150d3f9 gave r09's final
+  database bit for bit (database, DEF, netlist, SDC; the GDS differs only in time stamps). Its
+  sign-off passed every check that it reached and was then ended for want of memory beside the
+  ECO's sign-off, so the clean run of both parts together is not complete.
+- ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells (run
+  r10), repaired the routed wiring in two rounds with every move and two that only resize (run r11:
+  setup −0.382 to +0.038 ns), and a fanout stage buffered 9 drivers over the fanout limit that the
+  first ECO sign-off found. On its final database: setup +0.038 ns at slow, hold +0.210 ns slow and
+  +0.054 ns fast; on the database before the fanout stage, no banned cell and 0.21% of the other
+  cells changed, none moved.
+  `signoff run signoff/sccc_eco.toml --record` on it (commit 26ad4f8) passed 28 checks,
+  among them electrical, slack in both modes at every corner, frozen, LVS, IR, equiv and mutants;
+  DRC, the record and the own checks on this database were still running at this commit. Until
+  it ends in SIGNOFF PASS the ECO is not signed off (`signoff/pending`).
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
@@ -52,24 +53,24 @@ Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commits 06c7
 updated kit.
 `runs/index.rst` lists every run.
 
-| Target | Specification | Frozen block (r09) | ECO (r10) |
+| Target | Specification | Frozen block (r09) | ECO (r11) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | not run; the ECO's own report misses setup by 10 ps |
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | −0.010 ns at slow, 2 endpoints (ECO final report, updated rules) |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.212 ns slow, +0.054 ns fast |
-| Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | not measured |
-| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.249 ns `clk_core`, 0.484 ns `clk_ahb` (ECO final report: nominal delays, no port driver) |
-| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.468 ns `clk_core`, 0.016 ns `clk_ahb` (same report) |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | 28 checks PASS, DRC and record not yet ended (see Status); `--release` not run |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | +0.038 ns at slow (sign-off `slack`, updated rules, both modes) |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns (ECO final report) |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.210 ns slow, +0.054 ns fast (ECO final report; sign-off `slack` PASS) |
+| Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | met, sign-off `slack` and `sdc` |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.251 ns `clk_core`, 0.484 ns `clk_ahb` (ECO final report: nominal delays, no port driver); sign-off `clocks` PASS |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.470 ns `clk_core`, 0.016 ns `clk_ahb` (same report) |
 | SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.136 to 0.357 ns (same report) |
-| Static IR drop per rail | ≤ 3% | 0.076% (0.92 mV) on each rail, fed at the TopMetal2 crossings of the integration notes | not measured (grid unchanged by construction) |
-| Slew, capacitance, fanout | Liberty limits | none over | not measured on the final database (1 capacitance miss on the second round's extraction) |
-| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | router: 0 violations; KLayout checks not run |
+| Static IR drop per rail | ≤ 3% | 0.076% (0.92 mV) on each rail, fed at the TopMetal2 crossings of the integration notes | sign-off `ir` PASS (grid unchanged) |
+| Slew, capacitance, fanout | Liberty limits | none over | none over: sign-off `electrical` PASS after the fanout stage (the first sign-off found 9 drivers over the fanout limit) |
+| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | router 0 violations, sign-off `lvs` and `antenna` PASS; KLayout DRC not yet ended |
 | Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged: `make check-eco-frozen` PASS |
-| Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,013 standard cells (1.408 mm² without fill) |
+| Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,026 standard cells (1.408 mm² without fill) |
 | Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0: `make check-eco-banned` PASS |
-| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 111 of 57,674 (0.19%), none moved: `make check-eco-frozen` PASS |
-| Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | not measured |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 123 of 57,674 (0.21%), none moved, on the round-4 database (`make check-eco-frozen` PASS); on the final database, after the fanout stage resized 7 cells and added 9 buffers, the check had not run at this commit |
+| Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | sign-off `power` PASS |
 | `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
 ## What is closed and what is open
@@ -82,15 +83,16 @@ block's sign-off (SIGNOFF PASS with `--release` on the r09 database); the projec
 eight chains, four-state reset with the SRAM-enable rule, clock tree at every corner and mode,
 floorplan and scan, feed points), each also run on a bad input by `make check-faults`; the kit
 update's views (`make kit`), the banned-cell count (`make banned-cells`) and the ECO's two checks on
-bad inputs (`make check-eco-faults`); the hand-off views of the frozen block (`make views-frozen`,
-run r09: abstract and both SDC checks pass).
+bad inputs (`make check-eco-faults`); the ECO's timing on the updated kit (run r11); the hand-off
+views of both designs (`make views-frozen` on run r09, `make views-eco` on run r11: abstract and
+both SDC checks pass for each); the frozen block rebuilt bit for bit from a clean checkout (run
+r12).
 
 Open:
 
-- the ECO: setup −0.010 ns on 2 endpoints in its final report, then its sign-off on
-  `signoff/sccc_eco.toml` with the scan-shift and clock-tree checks, and `signoff run --release` on
-  it;
-- the ECO's hand-off views (`make views-eco`), not yet written;
+- the ECO's sign-off: DRC, record and the own checks on the final database had not ended at this commit;
+- `signoff run --release` on the ECO's configuration, and one clean `make signoff` run of both
+  parts to its end (run r12 rebuilt the frozen block and stopped in sign-off for want of memory);
 - the forecast target was not run on the r09 database (the forecast of r08, which differs only in
   the route repair's last changes, is recorded);
 - the noisy frames at 5, 3 and 1 dB fail to decode in the model and the RTL alike (bit-exact, see
@@ -148,8 +150,9 @@ them does. A sign-off run takes up to 18 GB of memory; two side by side did not 
 (run r12). `signoff-frozen`
 runs the whole `signoff run` on `signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
 four-state reset checks and the clock-tree measurement on the routed database. `eco-signoff` runs
-the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair on the extracted
-wiring, fill), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
+the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair rounds on the
+extracted wiring, fanout repair, fill; 1 h 54 min for the rounds and fill, 62 min for the fanout
+stage, in run r11), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
 shift, clock-tree, banned-cell and frozen-layout checks on the ECO database.
 
 Other targets:
