@@ -424,8 +424,11 @@ frozen database of run r09 timed with its banned cells replaced gave, before rep
 at slow and ``clk_core`` insertion 2.046 ns and skew 0.458 ns (nominal delays, no port driver; run
 r10). The ECO's final database (run r11) gives setup +0.038 ns at slow, hold +0.210 ns at slow and
 +0.054 ns at fast, ``clk_core`` insertion 2.251 ns and skew 0.470 ns, ``clk_ahb`` 0.484 and 0.016 ns
-(its own report: nominal delays, no port driver), against 2.205 ns insertion of the frozen block
-measured with the port driver. Its outline, macros, pins and grid equal the frozen block's (``make
+(its own report: nominal delays, no port driver); the clock-tree check, extracted and with the
+port driver as for the frozen block, reads ``clk_core`` 1.767 to 2.277 ns at slow with 0.510 ns
+skew, ``clk_ahb`` 0.493 ns with 0.036 ns, and SRAM clock leads of 0.146 to 0.370 ns, against 2.205 ns
+insertion and 0.525 ns skew of the frozen block. Integrators who balanced a top level to the frozen
+block's clock latency should allow for the 72 ps later ``clk_core`` insertion of the ECO. Its outline, macros, pins and grid equal the frozen block's (``make
 check-eco-frozen``, run r11), and the SDC that its views hand over equals the same mode
 constraints as the frozen block's (the SDC check). The nine buffers of the ECO's fanout stage stand
 inside the core and change no port. ``make views-eco`` wrote its views on run r11 (abstract and

@@ -109,12 +109,12 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - \-
    * - :doc:`r11_eco_closure`
      - a66a3bd to 26ad4f8
-     - ECO repair rounds again, fanout stage, ECO to GDS, ECO sign-off
+     - ECO repair rounds again, fanout stage, ECO to GDS, ECO sign-off: SIGNOFF PASS
      - +0.038 (updated kit)
      - 0
      - +0.210 slow, +0.054 fast
      - \-
-     - 0 (router)
+     - 0 (router and KLayout)
      - 1.408
    * - :doc:`r12_clean_rebuild`
      - 150d3f9

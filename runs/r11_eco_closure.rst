@@ -162,11 +162,26 @@ Sign-off of the final database
 ------------------------------
 
 ``make eco-signoff SIGNOFF_ARGS=--record`` (commit 26ad4f8, 07:26 UTC) ran the final stage and then
-``signoff run`` on ``signoff/sccc_eco.toml`` alone on the machine. By 09:00 UTC it had passed 28
-checks: lock, design, size, placement, structure, antenna, bench, grid, equiv, crossings, coverage,
-parasitics, electrical (19 of 19), slack (42 of 42), corners, frozen, exceptions, constrained,
-clocks, sdc, macros, gatesim, routing, power, mutants, ir, lvs and rtl; rebuilt is not applicable.
-DRC was still running, with the record and the own checks after it, when this record was written.
+``signoff run`` on ``signoff/sccc_eco.toml`` alone on the machine (a CI run beside it for half an
+hour). It ended at 09:07 UTC in **SIGNOFF PASS sccc_eco: 30 passed; not applicable: rebuilt,
+levels, faults, record**: lock, design, size, placement, structure, antenna, bench, grid, equiv,
+crossings, coverage, parasitics, electrical (19 of 19), slack (42 of 42), corners, frozen,
+exceptions, constrained, clocks, sdc, macros, gatesim, routing, power, mutants, ir, lvs, rtl, drc
+(97 minutes) and goals. The record check wrote the run's 18 figures to ``runs/signoff.csv`` (setup
+slack 0.0377 ns, hold slack 0.0536 ns, cell area 1,407,930 um², wire length 4,447,740 um, power
+113.2 mW) instead of comparing them. ``signoff run --release`` was not run on it.
+
+The own checks of ``make eco-signoff`` then passed on the final database (09:14 UTC, exit 0):
+
+- scan shift: 8 chains, 8,451 scan flops, 1,447 cycles at 40 ns; SCAN SHIFT PASS;
+- clock tree, extracted with sign-off's parasitics and the port's driving cell: ``clk_core`` at slow
+  1.767 to 2.277 ns (skew 0.510 ns, register spread 0.330 ns), at fast skew 0.235 ns;
+  ``clk_ahb`` 0.493 ns and 0.036 ns at slow; SRAM clock lead 0.146 to 0.370 ns at slow; CLOCK TREE
+  PASS;
+- banned cells: 0 of every banned master; BANNED CELLS PASS;
+- frozen layout: outline, 8 macros, 164 pins and the grid as in the frozen database; 126 of the
+  57,674 standard-cell instances that are not fill, macros or banned have another master (0.22%),
+  none was removed or moved; 46,326 instances added, the fill among them; FROZEN LAYOUT PASS.
+
 ``make views-eco`` on the final database passed its abstract check and both SDC checks (07:30 to
 07:44 UTC).
-

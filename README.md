@@ -12,13 +12,13 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 The ECO's layout (run r11) is `runs/routed_r11_eco.png`.
 
-**Status.** The frozen block is signed off. The ECO for the kit update meets timing and every
-sign-off check that has ended on it; its sign-off is not yet decided, since at this commit its
-`signoff run` on `signoff/sccc_eco.toml` had passed 28 checks and was still running DRC, with the
-record and the own checks after it. So the block as updated for the kit is not signed off.
-`signoff run --release` has not been run on the ECO. Release 1.0 is the commit that carries this README; its
-figures come from runs r09 (frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8)
-and r12 (clean rebuild, commit 150d3f9).
+**Status.** Both designs are signed off. The frozen block gave SIGNOFF PASS with `--release`
+(run r09); the ECO for the kit update gave **SIGNOFF PASS** on `signoff/sccc_eco.toml` (run r11,
+30 checks passed), with the own checks listed below. `signoff run --release` has not been run on
+the ECO, and no single clean `make signoff` of both parts has run to its end (run r12 stopped in
+sign-off). Release 1.0 is the commit that carries this README; its figures come from runs r09
+(frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8) and r12 (clean rebuild,
+commit 150d3f9).
 
 - Frozen block: one `make signoff` from a clean checkout (run r09, 196 minutes of flow on 8
   threads) rebuilt the block from RTL to GDS, and its `signoff run` on `signoff/sccc.toml` failed
@@ -34,12 +34,14 @@ and r12 (clean rebuild, commit 150d3f9).
   r10), repaired the routed wiring in two rounds with every move and two that only resize (run r11:
   setup −0.382 to +0.038 ns), and a fanout stage buffered 9 drivers over the fanout limit that the
   first ECO sign-off found. On its final database: setup +0.038 ns at slow, hold +0.210 ns slow and
-  +0.054 ns fast; on the database before the fanout stage, no banned cell and 0.21% of the other
-  cells changed, none moved.
-  `signoff run signoff/sccc_eco.toml --record` on it (commit 26ad4f8) passed 28 checks,
-  among them electrical, slack in both modes at every corner, frozen, LVS, IR, equiv and mutants;
-  DRC, the record and the own checks on this database were still running at this commit. Until
-  it ends in SIGNOFF PASS the ECO is not signed off (`signoff/pending`).
+  +0.054 ns fast.
+  `signoff run signoff/sccc_eco.toml --record` on it (commit 26ad4f8) gave **SIGNOFF PASS**: 30
+  checks passed, among them electrical, slack in both modes at every corner, frozen, DRC, LVS, IR,
+  equiv and mutants; rebuilt, levels, faults and record not applicable (its figures were recorded
+  in `runs/signoff.csv`). The own checks on the final database pass (`make eco-signoff`, exit 0):
+  scan shift through all eight chains, clock tree (`clk_core` insertion 2.277 ns and skew 0.510 ns
+  at slow, extracted, with the port driver), no banned cell, and the frozen layout with 126 of
+  the 57,674 other standard cells given another master (0.22%) and none moved.
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
@@ -55,21 +57,21 @@ updated kit.
 
 | Target | Specification | Frozen block (r09) | ECO (r11) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | 28 checks PASS, DRC and record not yet ended (see Status); `--release` not run |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | **SIGNOFF PASS** (30 checks, run r11, commit 26ad4f8); `--release` not run |
 | `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | +0.038 ns at slow (sign-off `slack`, updated rules, both modes) |
 | `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns (ECO final report) |
 | Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.210 ns slow, +0.054 ns fast (ECO final report; sign-off `slack` PASS) |
 | Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | met, sign-off `slack` and `sdc` |
-| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.251 ns `clk_core`, 0.484 ns `clk_ahb` (ECO final report: nominal delays, no port driver); sign-off `clocks` PASS |
-| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.470 ns `clk_core`, 0.016 ns `clk_ahb` (same report) |
-| SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.136 to 0.357 ns (same report) |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.205 ns `clk_core` (1.679 to 2.205), 0.484 ns `clk_ahb`, at slow, extracted | 2.277 ns `clk_core` (1.767 to 2.277), 0.493 ns `clk_ahb`, at slow, extracted (`make clock-tree`); sign-off `clocks` PASS |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.525 ns `clk_core` (register spread 0.346 ns), 0.034 ns `clk_ahb` | 0.510 ns `clk_core` (register spread 0.330 ns), 0.036 ns `clk_ahb` (same check) |
+| SRAM clock lead | 0.2 ns planned | 0.116 to 0.363 ns at slow | 0.146 to 0.370 ns at slow (same check) |
 | Static IR drop per rail | ≤ 3% | 0.076% (0.92 mV) on each rail, fed at the TopMetal2 crossings of the integration notes | sign-off `ir` PASS (grid unchanged) |
 | Slew, capacitance, fanout | Liberty limits | none over | none over: sign-off `electrical` PASS after the fanout stage (the first sign-off found 9 drivers over the fanout limit) |
-| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | router 0 violations, sign-off `lvs` and `antenna` PASS; KLayout DRC not yet ended |
+| DRC, LVS, antennas | clean | KLayout DRC, LVS, antennas and the router check pass | sign-off `drc`, `lvs` and `antenna` PASS, router 0 violations |
 | Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged: `make check-eco-frozen` PASS |
 | Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,026 standard cells (1.408 mm² without fill) |
 | Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0: `make check-eco-banned` PASS |
-| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 123 of 57,674 (0.21%), none moved, on the round-4 database (`make check-eco-frozen` PASS); on the final database, after the fanout stage resized 7 cells and added 9 buffers, the check had not run at this commit |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 126 of 57,674 (0.22%) given another master, none moved or removed: `make check-eco-frozen` PASS |
 | Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | sign-off `power` PASS |
 | `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
@@ -90,7 +92,6 @@ r12).
 
 Open:
 
-- the ECO's sign-off: DRC, record and the own checks on the final database had not ended at this commit;
 - `signoff run --release` on the ECO's configuration, and one clean `make signoff` run of both
   parts to its end (run r12 rebuilt the frozen block and stopped in sign-off for want of memory);
 - the forecast target was not run on the r09 database (the forecast of r08, which differs only in
