@@ -51,8 +51,8 @@ of placement with tie cells, scan flops and macros; at 52% utilization the core 
 
 ## Targets and measured results
 
-Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r10, commits 06c7be1 onward,
-updated kit.
+Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r11, commits 2c191e1 and 26ad4f8,
+on the first three ECO stages of run r10 (commit 06c7be1), updated kit.
 `runs/index.rst` lists every run.
 
 | Target | Specification | Frozen block (r09) | ECO (r11) |
@@ -72,7 +72,7 @@ updated kit.
 | Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,026 standard cells (1.408 mm² without fill) |
 | Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0: `make check-eco-banned` PASS |
 | Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 126 of 57,674 (0.22%) given another master, none moved or removed: `make check-eco-frozen` PASS |
-| Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | sign-off `power` PASS |
+| Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | 113.2 mW (same kind of estimate; sign-off `power` PASS) |
 | `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
 ## What is closed and what is open
@@ -85,7 +85,8 @@ block's sign-off (SIGNOFF PASS with `--release` on the r09 database); the projec
 eight chains, four-state reset with the SRAM-enable rule, clock tree at every corner and mode,
 floorplan and scan, feed points), each also run on a bad input by `make check-faults`; the kit
 update's views (`make kit`), the banned-cell count (`make banned-cells`) and the ECO's two checks on
-bad inputs (`make check-eco-faults`); the ECO's timing on the updated kit (run r11); the hand-off
+bad inputs (`make check-eco-faults`); the ECO's sign-off on the updated kit (SIGNOFF PASS and the
+own checks on run r11); the hand-off
 views of both designs (`make views-frozen` on run r09, `make views-eco` on run r11: abstract and
 both SDC checks pass for each); the frozen block rebuilt bit for bit from a clean checkout (run
 r12).
