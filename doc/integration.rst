@@ -162,9 +162,13 @@ views-frozen``).
 Each set is checked as it is written. The abstract is read back in a fresh OpenROAD session with the
 technology LEF alone, and its size, pins, pin directions and uses, every pin shape and the layers of
 its obstructions are compared with the database. Each mode's SDC is read back and timed as described
-under Constraints. ``make views-faults`` runs the abstract comparison and the SDC check on bad inputs
-from ``tests/cases`` (an abstract without ``out_last``, and an SDC that sources the ``signoff``
-helper) and passes only if both fail, the SDC check on its ``source`` line.
+under Constraints. The three timing models are compared arc by arc: every clock-to-output arc and
+every clock-tree path must be slower at slow than at typical and at typical than at fast, which a
+model written with several corners loaded would not be (``scripts/views/liberty_corners.py``; setup
+and hold arcs are not compared). ``make views-faults`` runs the abstract comparison and the SDC
+check on bad inputs from ``tests/cases`` (an abstract without ``out_last``, and an SDC that sources
+the ``signoff`` helper), and the model comparison with the slow model given as the fast one, and
+passes only if all three fail, the SDC check on its ``source`` line.
 
 The abstract obstructs Metal1 to Metal5 only. TopMetal1 holds nothing but the supply straps, which
 are pins, so a chip router that may use TopMetal1 must be kept off the block by the chip's own

@@ -54,7 +54,8 @@ VIEW_MODE_SDC = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sccc_$(mode).sdc)
 VIEW_SDC_SPEF = $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef
 VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_LIBERTY) $(VIEW_NAME).v $(VIEW_SPEF) \
   $(VIEW_MODE_SDC) $(VIEW_NAME)_pins.csv
-VIEW_CHECKS = $(VIEW_SCRATCH)/abstract_check.txt $(VIEW_MODES:%=$(VIEW_SCRATCH)/sdc_check_%.txt)
+VIEW_CHECKS = $(VIEW_SCRATCH)/abstract_check.txt $(VIEW_MODES:%=$(VIEW_SCRATCH)/sdc_check_%.txt) \
+  $(VIEW_SCRATCH)/liberty_corners.txt
 VIEW_LOGS = $(VIEW_SCRATCH)/flow/logs/ihp-sg13g2/sccc/base
 
 views-set: $(VIEW_DIR)/summary.txt
@@ -138,6 +139,13 @@ $(VIEW_LIBERTY): $(VIEW_NAME)_%.lib: $(VIEW_STAMPS)/liberty_%
 	  $(VIEW_ORFS) RUN_SCRIPT=$(VIEW_SCRIPTS)/liberty.tcl RUN_LOG_NAME_STEM=liberty_$*
 	test -s $@
 
+# The three models compared: each clock-to-output and clock-tree arc falls from slow to fast, which a
+# model written with several corners loaded would not show
+$(VIEW_SCRATCH)/liberty_corners.txt: $(VIEW_LIBERTY) $(VIEW_SCRIPTS)/liberty_corners.py
+	$(PYTHON) $(VIEW_SCRIPTS)/liberty_corners.py $(VIEW_LIBERTY) > $@.new || { cat $@.new; exit 1; }
+	grep '^LIBERTY CORNERS PASS' $@.new > $@
+	rm $@.new
+
 # Constraints by mode, written by write_sdc after the mode's file is sourced on the database with
 # its parasitics, then read back alone and compared at slow
 $(VIEW_MODE_SDC): $(VIEW_DIR)/sccc_%.sdc: $(VIEW_STAMPS)/sdc_%
@@ -167,7 +175,8 @@ $(VIEW_DIR)/summary.txt: $(VIEW_FILES) $(VIEW_CHECKS)
 	mv $@.new $@
 	cat $@
 
-# Each check of the views on a bad input from tests/cases must fail with its own verdict
+# Each check of the views on a bad input must fail with its own verdict: the abstract without a pin
+# and the SDC with a sourced file (edits from tests/cases), and the slow model given as the fast one
 VIEWS_FAULTS = $(VIEWS_WORK)/faults
 
 views-faults: views-frozen
@@ -192,4 +201,8 @@ views-faults: views-frozen
 	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/views/sdc_check.tcl RUN_LOG_NAME_STEM=sdc_check \
 	  > $(VIEWS_FAULTS)/sdc_check.log 2>&1
 	grep -q '^SDC CHECK FAIL: .* does not stand alone' $(VIEWS_FAULTS)/sdc_check.log
+	! $(PYTHON) $(FLOW_ROOT)/scripts/views/liberty_corners.py $(VIEWS_WORK)/frozen/sccc_decoder_slow.lib \
+	  $(VIEWS_WORK)/frozen/sccc_decoder_typ.lib $(VIEWS_WORK)/frozen/sccc_decoder_slow.lib \
+	  > $(VIEWS_FAULTS)/liberty_corners.txt
+	grep -q '^LIBERTY CORNERS FAIL: .* not slower' $(VIEWS_FAULTS)/liberty_corners.txt
 	@echo "view checks failed on every bad input"
