@@ -125,3 +125,13 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 0
      - 0 (router)
      - 1.330
+   * - :doc:`r13_clean_release`
+     - 38b837e
+     - GDS from a clean checkout, equal to r09; frozen sign-off with ``--release``: SIGNOFF PASS;
+       ECO stages
+     - +0.183
+     - 0
+     - +0.160 slow, +0.070 fast
+     - 0
+     - 0 (router and KLayout)
+     - 1.330

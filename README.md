@@ -12,13 +12,14 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 The ECO's layout (run r11) is `runs/routed_r11_eco.png`.
 
-**Status.** Both designs are signed off. The frozen block gave SIGNOFF PASS with `--release`
-(run r09); the ECO for the kit update gave **SIGNOFF PASS** on `signoff/sccc_eco.toml` (run r11,
-30 checks passed), with the own checks listed below. `signoff run --release` has not been run on
-the ECO, and no single clean `make signoff` of both parts has run to its end (run r12 stopped in
-sign-off). Release 1.0 is the commit that carries this README; its figures come from runs r09
-(frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8) and r12 (clean rebuild,
-commit 150d3f9).
+**Status.** Both designs are signed off. The frozen block gave SIGNOFF PASS with `--release` on
+the database of run r09 and again in run r13, a clean `make signoff SIGNOFF_ARGS=--release` from
+commit 38b837e that rebuilt that database bit for bit. The ECO for the kit update gave **SIGNOFF
+PASS** on `signoff/sccc_eco.toml` (run r11, 30 checks passed), with the own checks listed below.
+`signoff run --release` has not been run on the ECO, and run r13 did not reach the ECO's sign-off
+(see Open). Release 1.0 is the commit that carries this README; its figures come from runs r09
+(frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8) and r13 (clean release run,
+commit 38b837e).
 
 - Frozen block: one `make signoff` from a clean checkout (run r09, 196 minutes of flow on 8
   threads) rebuilt the block from RTL to GDS, and its `signoff run` on `signoff/sccc.toml` failed
@@ -29,7 +30,14 @@ commit 150d3f9).
 - Clean rebuild (run r12): `make signoff` from a clean clone of commit 150d3f9 gave r09's final
   database bit for bit (database, DEF, netlist, SDC; the GDS differs only in time stamps). Its
   sign-off passed every check that it reached and was then ended for want of memory beside the
-  ECO's sign-off, so the clean run of both parts together is not complete.
+  ECO's sign-off.
+- Clean release run (run r13): `make signoff SIGNOFF_ARGS=--release` from a clean clone of commit
+  38b837e rebuilt the r09 database bit for bit in 3 h 18 min, and `signoff run signoff/sccc.toml
+  --release` on it gave **SIGNOFF PASS** (30 checks passed, `record` 20 of 20), followed by the own
+  checks (scan shift, four-state reset, clock tree), all passing. Its ECO stages, which repeat
+  r11's figures round by round, take about 4 h 20 min, and the ECO's sign-off after them about
+  1 h 40 min: the run does not end within one working session of this machine, and its ECO
+  sign-off was not reached.
 - ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells (run
   r10), repaired the routed wiring in two rounds with every move and two that only resize (run r11:
   setup −0.382 to +0.038 ns), and a fanout stage buffered 9 drivers over the fanout limit that the
@@ -57,7 +65,7 @@ on the first three ECO stages of run r10 (commit 06c7be1), updated kit.
 
 | Target | Specification | Frozen block (r09) | ECO (r11) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` (commit 369b12d); the run of `make signoff` failed `record` only (see Status) | **SIGNOFF PASS** (30 checks, run r11, commit 26ad4f8); `--release` not run |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` on r09's database (commit 369b12d) and in the clean run r13 (commit 38b837e, same database) | **SIGNOFF PASS** (30 checks, run r11, commit 26ad4f8); `--release` not run |
 | `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | +0.038 ns at slow (sign-off `slack`, updated rules, both modes) |
 | `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns (ECO final report) |
 | Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.210 ns slow, +0.054 ns fast (ECO final report; sign-off `slack` PASS) |
@@ -87,14 +95,16 @@ floorplan and scan, feed points), each also run on a bad input by `make check-fa
 update's views (`make kit`), the banned-cell count (`make banned-cells`) and the ECO's two checks on
 bad inputs (`make check-eco-faults`); the ECO's sign-off on the updated kit (SIGNOFF PASS and the
 own checks on run r11); the hand-off
-views of both designs (`make views-frozen` on run r09, `make views-eco` on run r11: abstract and
-both SDC checks pass for each); the frozen block rebuilt bit for bit from a clean checkout (run
-r12).
+views of both designs (`make views-frozen` on runs r09 and r13, `make views-eco` on run r11:
+abstract and both SDC checks pass for each, and on r13 the comparison of the three timing models);
+the frozen block rebuilt bit for bit from a clean checkout and signed off with `--release` (runs
+r12 and r13).
 
 Open:
 
 - `signoff run --release` on the ECO's configuration, and one clean `make signoff` run of both
-  parts to its end (run r12 rebuilt the frozen block and stopped in sign-off for want of memory);
+  parts to its end: run r13 rebuilt the frozen block and passed its sign-off with `--release`, but
+  did not reach the ECO's sign-off (about 9 h 20 min for the whole run);
 - the forecast target was not run on the r09 database (the forecast of r08, which differs only in
   the route repair's last changes, is recorded);
 - the noisy frames at 5, 3 and 1 dB fail to decode in the model and the RTL alike (bit-exact, see
