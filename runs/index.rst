@@ -128,7 +128,7 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
    * - :doc:`r13_clean_release`
      - 38b837e
      - GDS from a clean checkout, equal to r09; frozen sign-off with ``--release``: SIGNOFF PASS;
-       ECO stages
+       ECO database equal to r11's; ECO sign-off not reached
      - +0.183
      - 0
      - +0.160 slow, +0.070 fast

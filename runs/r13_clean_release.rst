@@ -70,7 +70,14 @@ and repair on estimated wiring (``eco_2_repair``) by 13:40, routing (``eco_3_rou
 cells upsized, 189 pin swaps and 3 hold buffers, for −0.055 ns), as the stages run at a fixed
 thread count.
 
-From r11's stage times, the rounds, fill and the fanout stage end near 18:00 UTC, and the ECO's
-sign-off with ``--release`` takes about 1 h 40 min more, so the whole run takes about 9 h 20 min,
-longer than a working session on this machine. At the time of this record the ECO's stages were
-running, and its sign-off was not reached.
+The later rounds read r11's figures too: round 2 from −0.158 ns to +0.004 ns, round 3 (resizing
+only) from −0.010 ns to +0.050 ns, and round 4 found nothing to repair at 16:53. The fanout stage
+(16:53 to 17:44: one round of buffers, routing and a resizing round, then a clean round) and the
+final stage followed, and the ECO's final database was written at 17:45 UTC (4 h 11 min after the
+ECO began). Its SHA-256 is ``0a42f74f…53aee8bd``, the checksum that the ECO views of run r11
+recorded for the database they were written from: the clean run gives r11's signed-off ECO
+database bit for bit.
+
+The ECO's sign-off with ``--release`` (``make eco-signoff``) began after it, at about 17:50 UTC,
+and could not end before this working session did, as it takes about 1 h 40 min. So the whole run
+takes about 9 h 20 min, and in this session it did not reach the ECO's sign-off verdict.

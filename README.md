@@ -34,10 +34,10 @@ commit 38b837e).
 - Clean release run (run r13): `make signoff SIGNOFF_ARGS=--release` from a clean clone of commit
   38b837e rebuilt the r09 database bit for bit in 3 h 18 min, and `signoff run signoff/sccc.toml
   --release` on it gave **SIGNOFF PASS** (30 checks passed, `record` 20 of 20), followed by the own
-  checks (scan shift, four-state reset, clock tree), all passing. Its ECO stages, which repeat
-  r11's figures round by round, take about 4 h 20 min, and the ECO's sign-off after them about
-  1 h 40 min: the run does not end within one working session of this machine, and its ECO
-  sign-off was not reached.
+  checks (scan shift, four-state reset, clock tree), all passing. Its ECO stages repeated r11's
+  figures round by round and wrote, after 4 h 11 min, r11's signed-off ECO database bit for bit.
+  The ECO's sign-off after them takes about 1 h 40 min more, so the run does not end within one
+  working session of this machine, and its ECO sign-off verdict was not reached.
 - ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells (run
   r10), repaired the routed wiring in two rounds with every move and two that only resize (run r11:
   setup −0.382 to +0.038 ns), and a fanout stage buffered 9 drivers over the fanout limit that the
