@@ -169,6 +169,12 @@ proc time_database {} {
   set rules [file normalize [setting FORECAST_RULES]]
   set work [file normalize [setting FORECAST_OUT]]
   set map [setting FORECAST_MAP]
+  # Paths of the mapped column, resolved here since the extraction changes the working folder
+  if {$map ne "0"} {
+    set banned_list [file normalize [setting FORECAST_BANNED]]
+    set layer_rc [file normalize [setting FORECAST_LAYER_RC]]
+    set mapped_work [file normalize [setting FORECAST_MAPPED_OUT]]
+  }
   foreach path [list $database $sdc $rules] {
     if {![file exists $path]} {
       error "no file $path"
@@ -212,7 +218,7 @@ proc time_database {} {
     error "FORECAST_MAP is $map, not 0, 1 or timing"
   }
   if {$map ne "0"} {
-    set list [open [setting FORECAST_BANNED]]
+    set list [open $banned_list]
     set banned [split [string trim [read $list]] \n]
     close $list
     set replacements [checked_replacements $banned]
@@ -277,14 +283,13 @@ proc time_database {} {
       }
       lassign [replace_banned_cells $banned $replacements $splits] counts moved_pins new_nets
       record $stream mapped $counts
-      set mapped_work [file normalize [setting FORECAST_MAPPED_OUT]]
       file mkdir $mapped_work
       lassign [renamed_parasitics $work/sccc.spef $moved_pins $mapped_work/sccc.spef] changed added
       record $stream renamed_nodes [dict size $moved_pins] $changed $added
       # The nets between the two cells of a split have no wires, so they are estimated from
       # placement with the updated layer RC. A single net's estimate crashes unless a full
       # estimate has run first; read_spef then replaces it on every other net.
-      source [setting FORECAST_LAYER_RC]
+      source $layer_rc
       estimate_parasitics -placement
       read_routed $mapped_work/sccc.spef
       corner_links $mapped_work
