@@ -436,5 +436,7 @@ block's clock latency should allow for the 72 ps later ``clk_core`` insertion of
 check-eco-frozen``, run r11), and the SDC that its views hand over equals the same mode
 constraints as the frozen block's (the SDC check). The nine buffers of the ECO's fanout stage stand
 inside the core and change no port. ``make views-eco`` wrote its views on run r11 (abstract and
-both SDC checks pass, 14 minutes on two threads): the abstract and the pin order are the frozen
-block's, while the GDS, netlist, timing models and parasitics are the ECO's own.
+both SDC checks pass, 14 minutes on two threads), and again on the same database as rebuilt by run
+r13, where the comparison of the three timing models passed too (162 arcs, fast at most 0.484 of
+slow): the abstract and the pin order are the frozen block's, while the GDS, netlist, timing
+models and parasitics are the ECO's own.

@@ -128,7 +128,8 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
    * - :doc:`r13_clean_release`
      - 38b837e
      - GDS from a clean checkout, equal to r09; frozen sign-off with ``--release``: SIGNOFF PASS;
-       ECO database equal to r11's; ECO sign-off not reached
+       ECO database equal to r11's; ECO sign-off with ``--release`` (resumed in the next session):
+       SIGNOFF PASS; forecast on the frozen database
      - +0.183
      - 0
      - +0.160 slow, +0.070 fast

@@ -79,5 +79,114 @@ recorded for the database they were written from: the clean run gives r11's sign
 database bit for bit.
 
 The ECO's sign-off with ``--release`` (``make eco-signoff``) began after it, at about 17:50 UTC,
-and could not end before this working session did, as it takes about 1 h 40 min. So the whole run
-takes about 9 h 20 min, and in this session it did not reach the ECO's sign-off verdict.
+and was ended with that working session. It takes about an hour (below), so the whole run takes
+about 8 h 30 min, longer than one working session of this machine.
+
+ECO sign-off with ``--release``, resumed
+-----------------------------------------
+
+In the next session the checkout and its build folder were still in place. ``make eco`` in them
+found every ECO stage up to date (its input checksums unchanged) and ran nothing, and
+``make eco-signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``, the step that the session's end had
+stopped, ran from 18:30 to 19:28 UTC (58 min, peak 18.3 GB) on the ECO's final database above. It
+gave **SIGNOFF PASS sccc_eco: 31 passed; not applicable: rebuilt, levels, faults**, with
+``record`` 20 of 20 items within their bands of ``runs/signoff.csv`` (the ECO's figures of run
+r11), and the make target exited 0. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (updated extraction rules)
+     - Value
+   * - Setup slack, worst (func, slow)
+     - +0.038 ns
+   * - Hold slack, worst (fast), and at slow
+     - +0.054 ns, +0.210 ns
+   * - DRC violations (kit decks; 590 rules)
+     - 0
+   * - IR drop, worst rail
+     - 0.94 mV (0.078%, VDD)
+   * - Power (typical, sign-off estimate)
+     - 113.2 mW
+   * - Cell area
+     - 1.408 mm²
+
+The own checks that ``make eco-signoff`` runs after the command passed on the same database:
+scan shift through all eight chains (``SCAN SHIFT PASS``, 1,189 or 1,190 flops on each
+``clk_core`` chain, 127 on the ``clk_ahb`` chain), clock tree on the sign-off parasitics
+(``CLOCK TREE PASS``: ``clk_core`` insertion 2.277 ns and skew 0.510 ns at slow, SRAM clock lead
+0.146 to 0.370 ns), no banned cell (``BANNED CELLS PASS``, 0 of 236,634 instances with fill) and
+the frozen layout (``FROZEN LAYOUT PASS``: outline, 8 macros and 164 pins unchanged; 126 of the
+57,674 other standard cells changed, each by another master, none removed and none moved alone).
+The four-state reset check reads the RTL, which the ECO leaves unchanged, and passed in the frozen
+part above.
+
+So run r13 ran every step of ``make signoff`` from a clean checkout, in one build folder, and each
+step passed; its last step was started again by hand after the session's end had stopped it, so
+the top-level make itself did not run to its end in one go.
+
+ECO views
+---------
+
+``make views-eco``, with the files of commit 7d3a1d5 and ``ECO_ODB`` set to this run's ECO
+database, wrote every view from 19:33 to 19:44 UTC on two threads, and its checks passed: the
+abstract read back (2,283.360 x 1,636.740 um, 164 pins, obstructions on Metal1 to Metal5), both
+mode SDCs standing alone and equal to their modes' timing at slow (``clk_core`` setup 0.038 ns and
+hold 0.210 ns in ``func``), and the comparison of the three timing models (162 arcs; fast at most
+0.484 of slow), which the ECO views of run r11 predate.
+
+Forecast on the frozen database
+-------------------------------
+
+Beside the resumed sign-off, ``make forecast`` timed this run's frozen database (equal to r09's)
+with the installed and the updated extraction rules, on two cores (11 minutes for the ``a22oi``
+map, 14 for the timing map). Run from this checkout, it first stopped: the forecast session
+sourced the updated layer RC by its relative path after the extraction had changed the working
+folder, so ``make forecast`` with the default ``KIT_DIR`` failed whenever banned cells were mapped.
+It ran with absolute paths given on the command line. Commit 7d3a1d5 resolves those paths before
+the extraction, and ``make forecast FORECAST_MAP=timing`` from a clone of it with an empty build
+folder and the default paths then ran to its end with the same figures. Slow corner, nominal
+clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner
+     - Installed kit
+     - Updated RC
+     - Updated RC, ``a22oi`` map
+     - Updated RC, timing map
+   * - Setup worst (ns)
+     - +0.183
+     - −0.164
+     - −0.931
+     - −0.382
+   * - Setup TNS (ns)
+     - 0
+     - −2.529
+     - −1,089.491
+     - −65.659
+   * - Failing endpoints
+     - 0
+     - 62
+     - 3,217
+     - 620
+   * - Hold worst at fast (ns)
+     - +0.070
+     - +0.082
+     - +0.030
+     - +0.030
+   * - ``clk_core`` insertion, skew (ns)
+     - 2.205, 0.525
+     - 2.288, 0.540
+     - 2.288, 0.539
+     - 2.288, 0.539
+   * - SRAM clock lead (ns)
+     - 0.116 to 0.363
+     - 0.117 to 0.377
+     - 0.118 to 0.376
+     - 0.118 to 0.376
+
+The installed column equals the frozen sign-off's setup and hold figures. Against the forecast of
+run r08 (−0.162 ns for the updated RC alone, −0.931 and −0.392 ns for the two maps), the route
+repair's last changes in r09 moved the updated-RC figure by 2 ps and the timing map by 10 ps.

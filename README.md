@@ -12,14 +12,15 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 The ECO's layout (run r11) is `runs/routed_r11_eco.png`.
 
-**Status.** Both designs are signed off. The frozen block gave SIGNOFF PASS with `--release` on
-the database of run r09 and again in run r13, a clean `make signoff SIGNOFF_ARGS=--release` from
-commit 38b837e that rebuilt that database bit for bit. The ECO for the kit update gave **SIGNOFF
-PASS** on `signoff/sccc_eco.toml` (run r11, 30 checks passed), with the own checks listed below.
-`signoff run --release` has not been run on the ECO, and run r13 did not reach the ECO's sign-off
-(see Open). Release 1.0 is the commit that carries this README; its figures come from runs r09
-(frozen block, commit 78e36cf), r11 (ECO, commits 2c191e1 and 26ad4f8) and r13 (clean release run,
-commit 38b837e).
+**Status.** Both designs are signed off with `--release`. Run r13, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 38b837e, rebuilt the frozen block's database
+(run r09's, bit for bit) and the ECO's database (run r11's, bit for bit), and gave **SIGNOFF PASS**
+on `signoff/sccc.toml` (30 checks passed) and **SIGNOFF PASS** on `signoff/sccc_eco.toml` for the
+updated kit (31 checks passed), with every own check passing on both. The run takes about 8 h 30
+min, longer than one working session of this machine: its last step, the ECO's sign-off, was
+started again by hand in the same build after the session's end had stopped it. Release 1.0 is the
+commit that carries this README; its figures come from runs r09 (frozen block, commit 78e36cf), r11
+(ECO, commits 2c191e1 and 26ad4f8) and r13 (clean release run of both, commit 38b837e).
 
 - Frozen block: one `make signoff` from a clean checkout (run r09, 196 minutes of flow on 8
   threads) rebuilt the block from RTL to GDS, and its `signoff run` on `signoff/sccc.toml` failed
@@ -36,8 +37,12 @@ commit 38b837e).
   --release` on it gave **SIGNOFF PASS** (30 checks passed, `record` 20 of 20), followed by the own
   checks (scan shift, four-state reset, clock tree), all passing. Its ECO stages repeated r11's
   figures round by round and wrote, after 4 h 11 min, r11's signed-off ECO database bit for bit.
-  The ECO's sign-off after them takes about 1 h 40 min more, so the run does not end within one
-  working session of this machine, and its ECO sign-off verdict was not reached.
+  The session's end stopped the ECO's sign-off that followed; in the next session `make eco` found
+  every ECO stage up to date, and `make eco-signoff SIGNOFF_ARGS=--release` (58 min) gave
+  **SIGNOFF PASS** on `signoff/sccc_eco.toml` (31 checks passed, `record` 20 of 20) and passed the
+  scan shift, clock-tree, banned-cell and frozen-layout checks. `make forecast` on the same frozen
+  database gave setup −0.164 ns at slow for the updated RC alone and −0.382 ns with the timing-driven
+  map of the banned cells.
 - ECO on the updated kit: `make eco` on the r09 database replaced all 30,542 banned cells (run
   r10), repaired the routed wiring in two rounds with every move and two that only resize (run r11:
   setup −0.382 to +0.038 ns), and a fanout stage buffered 9 drivers over the fanout limit that the
@@ -60,12 +65,13 @@ of placement with tie cells, scan flops and macros; at 52% utilization the core 
 ## Targets and measured results
 
 Frozen block: run r09, commit 78e36cf, installed kit. ECO: run r11, commits 2c191e1 and 26ad4f8,
-on the first three ECO stages of run r10 (commit 06c7be1), updated kit.
+on the first three ECO stages of run r10 (commit 06c7be1), updated kit. The clean release run r13
+(commit 38b837e) rebuilt both databases bit for bit and repeated both sign-offs with `--release`.
 `runs/index.rst` lists every run.
 
 | Target | Specification | Frozen block (r09) | ECO (r11) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` on r09's database (commit 369b12d) and in the clean run r13 (commit 38b837e, same database) | **SIGNOFF PASS** (30 checks, run r11, commit 26ad4f8); `--release` not run |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | PASS with `--release` on r09's database (commit 369b12d) and in the clean run r13 (commit 38b837e, same database, 30 checks) | **SIGNOFF PASS** (30 checks, run r11, commit 26ad4f8); with `--release` in the clean run r13 (commit 38b837e, same database, 31 checks) |
 | `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.183 ns at slow, both modes | +0.038 ns at slow (sign-off `slack`, updated rules, both modes) |
 | `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +6.546 ns at slow | +6.447 ns (ECO final report) |
 | Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.160 ns slow, +0.070 ns fast | +0.210 ns slow, +0.054 ns fast (ECO final report; sign-off `slack` PASS) |
@@ -95,18 +101,19 @@ floorplan and scan, feed points), each also run on a bad input by `make check-fa
 update's views (`make kit`), the banned-cell count (`make banned-cells`) and the ECO's two checks on
 bad inputs (`make check-eco-faults`); the ECO's sign-off on the updated kit (SIGNOFF PASS and the
 own checks on run r11); the hand-off
-views of both designs (`make views-frozen` on runs r09 and r13, `make views-eco` on run r11:
-abstract and both SDC checks pass for each, and on r13 the comparison of the three timing models);
+views of both designs (`make views-frozen` on runs r09 and r13, `make views-eco` on runs r11 and
+r13: abstract and both SDC checks pass for each, and on r13 the comparison of the three timing
+models for both designs);
 the frozen block rebuilt bit for bit from a clean checkout and signed off with `--release` (runs
-r12 and r13).
+r12 and r13); the ECO rebuilt bit for bit in the same clean run and signed off with `--release`
+(run r13); the forecast on the frozen database (run r13, on the database that equals r09's).
 
 Open:
 
-- `signoff run --release` on the ECO's configuration, and one clean `make signoff` run of both
-  parts to its end: run r13 rebuilt the frozen block and passed its sign-off with `--release`, but
-  did not reach the ECO's sign-off (about 9 h 20 min for the whole run);
-- the forecast target was not run on the r09 database (the forecast of r08, which differs only in
-  the route repair's last changes, is recorded);
+- `make signoff` takes about 8 h 30 min on this machine (run r13), longer than one working
+  session, so the clean release run ended in two parts: everything up to the ECO's stages in one
+  session, and the ECO's sign-off, started again by hand with `make eco-signoff` on the same build,
+  in the next; the top-level make did not run to its end in one go;
 - the noisy frames at 5, 3 and 1 dB fail to decode in the model and the RTL alike (bit-exact, see
   `tb/README.rst`); mutants 7, 100 and 105 survive as equivalent, and 4, 29 and 17 survive the
   sign-off mutants check while the four-state reset check catches them;
@@ -126,7 +133,7 @@ Open:
 | `flow/` | ORFS settings and hooks; `flow.mk` (synthesis to placement), `backend.mk` (clock tree to GDS) |
 | `eco/` | kit update: `kit_setup.py` (updated views), forecast, banned-cell count, the ECO stages (`eco.mk`) and its two checks |
 | `scripts/` | own checks (floorplan and scan, scan shift, four-state reset, clock tree, feed points) and the hand-off views (`views.mk`) |
-| `signoff/` | sign-off configurations `sccc.toml` (frozen block) and `sccc_eco.toml` (ECO), the specification's limits `sccc.limits.toml`, the generated feed points `sccc.power.toml`, `pending` |
+| `signoff/` | sign-off configurations `sccc.toml` (frozen block) and `sccc_eco.toml` (ECO), the specification's limits `sccc.limits.toml`, the generated feed points `sccc.power.toml` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records, worst-path excerpts, layout pictures, `signoff.csv` |
 
@@ -156,9 +163,10 @@ The whole sign-off from a clean checkout:
 
     make signoff
 
-It runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09), then `make
-signoff-frozen` beside the ECO's stages (`make eco`), then `make eco-signoff`, and fails if any of
-them does. A sign-off run takes up to 18 GB of memory; two side by side did not fit in 47 GB
+It runs the flow to GDS (`make final`, 8 threads, 196 minutes in run r09 and 198 in run r13), then
+`make signoff-frozen` beside the ECO's stages (`make eco`), then `make eco-signoff`, and fails if
+any of them does. In run r13 (`SIGNOFF_ARGS=--release`) the frozen sign-off took 62 minutes beside
+the ECO's stages (4 h 11 min) and the ECO's sign-off 58 minutes: about 8 h 30 min in all. A sign-off run takes up to 18 GB of memory; two side by side did not fit in 47 GB
 (run r12). `signoff-frozen`
 runs the whole `signoff run` on `signoff/sccc.toml` into `build/signoff/sccc` (about 50 minutes on 8 jobs), the scan shift and
 four-state reset checks and the clock-tree measurement on the routed database. `eco-signoff` runs
