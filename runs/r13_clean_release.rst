@@ -117,7 +117,10 @@ scan shift through all eight chains (``SCAN SHIFT PASS``, 1,189 or 1,190 flops o
 (``CLOCK TREE PASS``: ``clk_core`` insertion 2.277 ns and skew 0.510 ns at slow, SRAM clock lead
 0.146 to 0.370 ns), no banned cell (``BANNED CELLS PASS``, 0 of 236,634 instances with fill) and
 the frozen layout (``FROZEN LAYOUT PASS``: outline, 8 macros and 164 pins unchanged; 126 of the
-57,674 other standard cells changed, each by another master, none removed and none moved alone).
+57,674 other standard cells changed, each by another master, none removed and none moved without
+a new master). The check counts a cell with a new master once, under that heading, whether or not
+the legalizer also shifted it; a query of the two databases in OpenROAD (run once, not a project
+check) found 66 of the 126 at another place or orientation.
 The four-state reset check reads the RTL, which the ECO leaves unchanged, and passed in the frozen
 part above.
 

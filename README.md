@@ -54,7 +54,8 @@ commit that carries this README; its figures come from runs r09 (frozen block, c
   in `runs/signoff.csv`). The own checks on the final database pass (`make eco-signoff`, exit 0):
   scan shift through all eight chains, clock tree (`clk_core` insertion 2.277 ns and skew 0.510 ns
   at slow, extracted, with the port driver), no banned cell, and the frozen layout with 126 of
-  the 57,674 other standard cells given another master (0.22%) and none moved.
+  the 57,674 other standard cells given another master (0.22%; 66 of them also shifted by the
+  legalizer) and none moved without a new master.
 
 **RTL freeze.** The RTL is frozen as of the first full pass to GDS, which called for no RTL change.
 Measured cell area 0.974 mm² (68,837 cells without ABC buffers, 8,451 flops), 1.911 mm² at the start
@@ -85,7 +86,7 @@ on the first three ECO stages of run r10 (commit 06c7be1), updated kit. The clea
 | Outline | fixed at RTL freeze (die 3,737,000 to 3,737,600 um²) | die 3,737,267 um² | unchanged: `make check-eco-frozen` PASS |
 | Cell count | planned 30,000 | 68,250 logic cells (sign-off `size`, PASS); 88,216 standard cells (1.330 mm²) after routing | 92,026 standard cells (1.408 mm² without fill) |
 | Banned cells (kit update) | none in the ECO | 30,542 (kept: the frozen block closes on the installed kit) | 0: `make check-eco-banned` PASS |
-| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 126 of 57,674 (0.22%) given another master, none moved or removed: `make check-eco-frozen` PASS |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 126 of 57,674 (0.22%) given another master (66 of them also shifted), none moved without a new master or removed: `make check-eco-frozen` PASS |
 | Power on the workload | \- | 109.2 mW (estimate from a simulation without cell delays) | 113.2 mW (same kind of estimate; sign-off `power` PASS) |
 | `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | same RTL |
 
