@@ -75,6 +75,8 @@ signoff-frozen: final
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-tree CLOCK_TREE_DB=$(RESULTS)/6_final.odb \
 	  CLOCK_TREE_SPEF='build/signoff/sccc/parasitics/{corner}.spef' || status=1; \
+	$(MAKE) reset-assertion RESET_ASSERTION_DB=$(RESULTS)/6_final.odb \
+	  RESET_ASSERTION_SPEF='build/signoff/sccc/parasitics/{corner}.spef' || status=1; \
 	exit $$status
 
 # The README's test command. The function checks run one after another beside the flow through

@@ -63,3 +63,64 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+
+# Constraints on named registers
+# The flow's scan replacement puts new register objects in place of the synthesized ones, and the
+# constraints that named the old ones would lose them. So these are read only once the scan flops
+# are in, and the flow sources this file again after the replacement.
+set scan_registers [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+if {[llength $scan_registers]} {
+  proc named_cells {pattern} {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] != 1} {
+      error "constraints: $pattern matches [llength $cells] cells"
+    }
+    return $cells
+  }
+
+  # CTRL.ENABLE into its synchronizer
+  # A frame start sampled at the third clk_core edge after the write must see the new value, so
+  # the first stage must take it by the second edge. 4 ns from the clk_ahb register, plus its clock
+  # insertion and the setup time, stays well under one core period. ahb_hresetn clears the bit
+  # through the same net, and its bound of 15 ns holds the input delay of 11 ns and the same 4 ns.
+  set enable_source [named_cells {u_ahb_regs.ctrl_enable$_DFFE_PN0P_}]
+  set enable_stage [named_cells {u_enable_sync.stage1$_DFF_P_}]
+  set_max_delay -ignore_clock_latency 4.0 -from $enable_source -to $enable_stage
+  set_max_delay -ignore_clock_latency 15.0 -from [get_ports ahb_hresetn] -to $enable_stage
+
+  # Reset assertion
+  # Both resets clear registers through their asynchronous pins, and logic decoded from a cleared
+  # register must settle before the next edge like any other path. OpenSTA times the
+  # clear-to-output arcs only when they are enabled. The cleared registers are collected first,
+  # while the clear pins still end the search.
+  sta::set_preset_clr_arcs_enabled 0
+  proc cleared_registers {sources} {
+    set clears {}
+    foreach pin [get_fanout -from $sources -endpoints_only -flat -trace_arcs timing] {
+      if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+        lappend clears $pin
+      }
+    }
+    if {![llength $clears]} {
+      error "constraints: no register cleared from [get_full_name $sources]"
+    }
+    return $clears
+  }
+  set core_reset_source [get_pins -of_objects [named_cells {u_core_reset_sync.stage2$_DFF_P_}] \
+    -filter "direction == output"]
+  set core_clears [cleared_registers [concat [get_ports rst_core_n] $core_reset_source]]
+  set fabric_clears [cleared_registers [get_ports ahb_hresetn]]
+  sta::set_preset_clr_arcs_enabled 1
+
+  # A register that a reset clears is held clear at the first edge after the assertion, because
+  # its own clear arrives within the cycle (the recovery check times the same net), and it stays
+  # clear to the release. So a path through a clear into a register of the same reset captures
+  # nothing. The paths into unreset registers, event toggles, SRAM pins and outputs stay timed.
+  set_false_path -through $core_clears -to [get_cells -of_objects $core_clears]
+  set_false_path -through $fabric_clears -to [get_cells -of_objects $fabric_clears]
+
+  # ahb_hresetn asserts asynchronously, and AHB-Lite samples no slave output while it is low. It
+  # is low for at least two clk_ahb cycles, far longer than the clear-to-output delay, so the
+  # outputs hold their reset values before the first edge after the release.
+  set_false_path -from [get_ports ahb_hresetn] -through $fabric_clears -to $fabric_outputs
+}

@@ -12,3 +12,12 @@ source [file join $constraints_folder sccc_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 3.9 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+
+# Reset assertion into the scan data pins
+# A scan data pin is taken only with scan_en high, which is used in test mode alone, where the core
+# reset comes from its pin and not from the synchronizer. So the assertion from the synchronizer
+# into these pins is false, as case analysis makes it in both sign-off modes.
+if {[info exists core_reset_source]} {
+  set_false_path -from [get_cells -of_objects $core_reset_source] -through $core_clears \
+    -to [get_pins -quiet */SCD]
+}

@@ -109,10 +109,12 @@ testbench runs are ``+test=NAME`` of ``tb/sccc_tb.sv``.
      - An asynchronously asserted core reset clears the flops feeding the event toggles at slightly
        different instants, outside static timing; a decoded event can pulse and be captured.
      - high
-     - The core's internal reset is asserted and released from a ``clk_core`` flop, so every clear
-       is a timed path.
-     - ``core_reset`` sweeps the reset over the cycles around each event; timing of the reset
-       paths in the sign-off run.
+     - The core's internal reset is asserted and released from a ``clk_core`` flop. Its assertion
+       is timed through the clear pins into every unreset register, event toggle, SRAM pin and
+       output. Paths into registers that the same reset clears are false, as those are held clear
+       at the capturing edge.
+     - ``core_reset`` sweeps the reset over the cycles around each event; the sign-off timing,
+       whose constraints enable the clear-to-output arcs, and ``make reset-assertion``.
    * - S3
      - "Sampled at a frame start" can mean the sample input's ``smp_first`` or the start of
        decoding; under the second, a complete frame left in a buffer when ``ENABLE`` is cleared is

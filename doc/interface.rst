@@ -182,9 +182,11 @@ can wait while another frame is decoded. Frames are decoded in the order in whic
 ``CTRL.ENABLE`` is read only at a frame start. A frame that was accepted is always stored, decoded
 and sent, even if ``ENABLE`` is cleared meanwhile, unless the core is reset. A write to
 ``CTRL.ENABLE`` reaches the sample input through a synchronizer. Counting the ``clk_ahb`` edge that
-ends the write's data phase as W, a frame start whose ``smp_first`` is sampled at the first
-``clk_core`` edge after W sees the old value, at the second either value, and at the third or later
-the new one.
+ends the write's data phase as W, a frame start whose ``smp_first`` is sampled at the first or second
+``clk_core`` edge after W sees either value, and at the third or later the new one. The constraints
+bound the path into the synchronizer to 4 ns, so it takes the new value by the second edge. At the
+first edge the old value is not assured, because ``clk_core`` reaches its registers later than
+``clk_ahb`` reaches its own.
 
 The outcomes at a frame start (a sample with ``smp_first`` = 1) are:
 

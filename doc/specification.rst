@@ -370,8 +370,17 @@ Resets
 asynchronous clear, so the core's internal reset is asserted and released from a ``clk_core`` flop,
 two edges after the pin. A raw asynchronous assertion would clear the core flops at slightly
 different instants outside static timing, and logic decoded from them could pass a false event into
-the toggles that survive the core reset. With the reset taken from a flop, the path from the clear to
-every other flop is timed like any other path. ``clk_core`` must therefore run during the reset.
+the toggles that survive the core reset. With the reset taken from a flop, its assertion is a timed
+path through the clear pin of each register that it clears and on to every unreset register, event
+toggle, SRAM pin and output (the constraints enable the timer's clear-to-output arcs, and ``make
+reset-assertion`` reports the worst such path at each corner and mode). A path that ends at a
+register cleared by the same reset is a false path. That register is itself held clear at the first
+edge after the assertion, since its clear arrives within the cycle (its recovery check times the
+same net), and it stays clear until the release. ``clk_core`` must therefore run during the reset.
+
+The assertion of ``ahb_hresetn`` is timed the same way, from the pin with its input delay, into the
+registers that it does not clear (the ``ENABLE`` synchronizer among them). Its paths into the slave's
+outputs are false, because the bus samples no slave output while ``HRESETn`` is low.
 
 ``ahb_hresetn`` resets the fabric domain as AHB-Lite defines HRESETn: asserted asynchronously,
 released in step with ``clk_ahb`` by the system, and timed as an AHB input (recovery and removal). The

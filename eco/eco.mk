@@ -207,6 +207,8 @@ eco-signoff: eco
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_DIR)/checks \
 	  CLOCK_TREE_SPEF='$(abspath $(ECO_SIGNOFF_OUT))/parasitics/{corner}.spef' || status=1; \
+	$(MAKE) reset-assertion RESET_ASSERTION_DB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_DIR)/checks \
+	  RESET_ASSERTION_SPEF='$(abspath $(ECO_SIGNOFF_OUT))/parasitics/{corner}.spef' || status=1; \
 	$(MAKE) check-eco-banned ECO_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-eco-frozen ECO_ODB=$(ECO_RESULTS)/6_final.odb FROZEN_ODB=$(ECO_START) || status=1; \
 	exit $$status

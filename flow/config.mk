@@ -14,6 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sccc_flow.sdc
 export SCCC_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export PLATFORM_TCL = $(FLOW_DIR)/timer.tcl
 
 # SRAM macros, all views from the kit
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -13,7 +13,8 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_VERILOG)"
 
-FLOW_CONSTRAINTS = $(addprefix $(FLOW_ROOT)/constraints/,sccc_common.sdc sccc_func.sdc sccc_flow.sdc)
+FLOW_CONSTRAINTS = $(addprefix $(FLOW_ROOT)/constraints/,sccc_common.sdc sccc_func.sdc sccc_flow.sdc) \
+  $(FLOW_ROOT)/flow/timer.tcl
 SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl $(FLOW_VERILOG) $(FLOW_CONSTRAINTS)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/1_2_yosys.v \
   $(addprefix $(FLOW_ROOT)/flow/,outline.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \

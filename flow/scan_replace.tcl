@@ -12,3 +12,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan flops: $flops on [$scan_enable getName]"
+
+# The constraints that name registers apply to the scan flops
+source [file join $::env(SCCC_CONSTRAINTS) sccc_flow.sdc]

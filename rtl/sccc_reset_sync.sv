@@ -26,9 +26,10 @@ module sccc_reset_sync #(
         end
       end
     end else begin : g_clocked_assert
-      // Asserted and released by a flop, so the clear of every register behind this reset is a
-      // timed path. A raw asynchronous assertion would clear those registers at untimed instants,
-      // and logic decoded from them could capture a false value. The clock must run during reset.
+      // Asserted and released by a flop, so the assertion is timed through the clear of every
+      // register behind this reset into the registers that it leaves alone. A raw asynchronous
+      // assertion would clear those registers at untimed instants, and logic decoded from them
+      // could capture a false value. The clock must run during reset.
       always_ff @(posedge clk) begin
         stage1 <= reset_in_n;
         stage2 <= stage1;

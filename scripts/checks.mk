@@ -1,5 +1,5 @@
-# Project checks beside signoff: scan shift, four-state reset, clock tree, feed points. Included by
-# the Makefile.
+# Project checks beside signoff: scan shift, four-state reset, clock tree, reset assertion, feed
+# points. Included by the Makefile.
 
 PYTHON ?= python3
 CHECKS_WORK ?= build/checks
@@ -19,12 +19,16 @@ CLOCK_TREE_INSERTION_NS ?=
 CLOCK_TREE_SKEW_NS ?=
 CLOCK_TREE_SINK_SLEW_PS ?=
 
+# Reset assertion: a database, and optionally SPEF as for the clock tree
+RESET_ASSERTION_DB ?= build/flow/results/ihp-sg13g2/sccc/base/6_final.odb
+RESET_ASSERTION_SPEF ?=
+
 # Feed points of the IR analysis: the committed list against the grid of a database, or written
 # anew with FEED_POINTS_WRITE=1
 FEED_POINTS_DB ?= build/flow/sccc_floorplan.odb
 FEED_POINTS_WRITE ?= 0
 
-.PHONY: scan-shift xcheck clock-tree feed-points check-faults
+.PHONY: scan-shift xcheck clock-tree reset-assertion feed-points check-faults
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --work $(CHECKS_WORK)/scan \
@@ -38,6 +42,11 @@ clock-tree:
 	  CLOCK_TREE_INSERTION_NS='$(CLOCK_TREE_INSERTION_NS)' CLOCK_TREE_SKEW_NS='$(CLOCK_TREE_SKEW_NS)' \
 	  CLOCK_TREE_SINK_SLEW_PS='$(CLOCK_TREE_SINK_SLEW_PS)' CLOCK_TREE_WORK='$(CHECKS_WORK)/clock_tree' \
 	  openroad -no_splash -exit scripts/clock_tree.tcl
+
+reset-assertion:
+	RESET_ASSERTION_DB='$(RESET_ASSERTION_DB)' RESET_ASSERTION_SPEF='$(RESET_ASSERTION_SPEF)' \
+	  RESET_ASSERTION_WORK='$(CHECKS_WORK)/reset_assertion' \
+	  openroad -no_splash -exit scripts/reset_assertion.tcl
 
 feed-points:
 	FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=signoff/sccc.power.toml \
@@ -69,4 +78,12 @@ check-faults: scan-shift
 	! FEED_POINTS_DB='$(FEED_POINTS_DB)' FEED_POINTS_OUT=$(FAULTS)/power.toml FEED_POINTS_CHECK=1 \
 	  openroad -no_splash -python -exit scripts/feed_points.py > $(FAULTS)/feed_points.log 2>&1
 	grep -q '^FEED POINTS FAIL' $(FAULTS)/feed_points.log
+	cp -r constraints $(FAULTS)/constraints
+	sed -i -f tests/cases/clear_arcs_off.sed $(FAULTS)/constraints/sccc_common.sdc
+	! cmp -s constraints/sccc_common.sdc $(FAULTS)/constraints/sccc_common.sdc
+	! RESET_ASSERTION_DB='$(SCAN_SHIFT_DB)' RESET_ASSERTION_CONSTRAINTS=$(FAULTS)/constraints \
+	  RESET_ASSERTION_WORK=$(FAULTS)/reset_assertion \
+	  openroad -no_splash -exit scripts/reset_assertion.tcl > $(FAULTS)/reset_assertion.log 2>&1
+	grep -q '^RESET ASSERTION FAIL' $(FAULTS)/reset_assertion.log
+	grep -q 'the clear and preset arcs are not timed' $(FAULTS)/reset_assertion.log
 	@echo "own checks failed on every bad input"

@@ -9,6 +9,12 @@ source $::env(VIEWS_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEWS_SDC)
 
+# write_sdc keeps the reset false paths but not the timer setting that they go with
+set stream [open $::env(VIEWS_SDC) a]
+puts $stream "\n# Reset assertion: the clear-to-output arcs are timed (OpenSTA setting)"
+puts $stream "sta::set_preset_clr_arcs_enabled 1"
+close $stream
+
 set stream [open $::env(VIEWS_TIMING) w]
 dict for {key value} [timing_figures] {
   puts $stream "$key\t$value"
