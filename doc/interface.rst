@@ -214,8 +214,9 @@ The outcomes at a frame start (a sample with ``smp_first`` = 1) are:
      - no frame is being filled
      - The new frame is ignored without an event.
 
-A buffer is free again once its frame has been decoded. When the decoder frees a buffer in the same
-cycle in which a frame start is processed, the frame start finds that buffer free.
+A buffer is free again once the sixth inner pass over its frame has ended, one outer pass (about
+1,100 cycles) before the frame's first word. When the decoder frees a buffer in the same cycle in
+which a frame start is processed, the frame start finds that buffer free.
 
 A sample without ``smp_first`` is stored only while a frame is being filled. After the 2,048th
 sample the frame is complete, and further samples without ``smp_first`` (a long frame) are ignored
@@ -223,8 +224,10 @@ without an event. Samples are also ignored after a dropped or ignored frame star
 and while the core is in reset, up to the next accepted frame start. A frame start that comes right
 after a complete frame is not a short frame.
 
-The decoder finishes a frame within 58,000 ``clk_core`` cycles. Frames that arrive faster than that
-on average fill both buffers and are then dropped.
+The last word of a frame is transferred within 58,000 ``clk_core`` cycles of the later of its last
+sample and the previous frame's last word, plus the cycles in which ``out_ready`` held one of its
+words back. Frames that arrive on average faster than the decoder sends them fill both buffers and
+are then dropped.
 
 Output
 ------
