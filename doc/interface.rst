@@ -277,7 +277,9 @@ whole words only. Reserved bits read as zero, and writes to them are ignored.
    * - 0x008
      - ``STATUS``
      - RO
-     - Bit 0 ``CORE_RESET``: the core is in reset. Bit 1 ``BUSY``: the decoder is working on a frame
+     - Bit 0 ``CORE_RESET``: the core is in reset. Bit 1 ``BUSY``: 1 from the cycle after a frame is
+       taken from its buffer to the end of its sixth outer pass, so 0 while a frame is only being
+       received or its words wait at the output
    * - 0x00C
      - ``EVENTS``
      - W1C
@@ -301,7 +303,9 @@ whole words only. Reserved bits read as zero, and writes to them are ignored.
      - Number of ``SHORT_FRAME`` events, 32 bits, wraps, reset 0
 
 The counters and ``EVENTS`` are cleared only by ``ahb_hresetn``. ``STATUS`` follows the core through
-a synchronizer, two to three ``clk_ahb`` cycles behind it.
+a two-flop synchronizer. A read of ``STATUS`` shows the core's state at the ``clk_ahb`` edge before
+the read's address phase, or at the edge before that if the first synchronizer flop goes
+metastable.
 
 ``ahb_irq`` is a register that holds the OR of ``EVENTS & IRQ_ENABLE`` from the previous cycle, so it
 rises one ``clk_ahb`` cycle after an enabled event bit is set, and falls one cycle after the last
@@ -371,9 +375,9 @@ Each core event flips a toggle in the ``clk_core`` domain, in the cycle after th
 - ``FRAME_DROPPED`` and ``SHORT_FRAME``: the frame start, one ``clk_core`` cycle after the port
   samples ``smp_first``.
 
-The toggle is synchronized into ``clk_ahb``. The ``EVENTS`` bit and the counter are updated at the
-third or fourth ``clk_ahb`` edge after the toggle flips, so a read whose data phase starts 90 ns after
-a frame's last transfer already counts it. ``ahb_irq`` follows one ``clk_ahb`` cycle later.
+The toggle is synchronized into ``clk_ahb``. The ``EVENTS`` bit and the counter are updated together,
+at the third or fourth ``clk_ahb`` edge after the toggle flips, so a read whose data phase starts
+90 ns after a frame's last transfer already counts it. ``ahb_irq`` follows one ``clk_ahb`` cycle later.
 
 Because every event crosses as a toggle, events of one kind that come closer together than two
 ``clk_ahb`` cycles (40 ns) may be counted fewer times than they occurred. Decoded frames are
