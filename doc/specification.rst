@@ -100,6 +100,12 @@ branch (*a*, *b*) at sample *s* is rounded to the π/16 grid:
 so that the whole reference of branch (θ, *a*, *b*) lies at 2θ + tilt(*n*) + R (π/16 units). The
 rounding costs at most 5.6 degrees of phase.
 
+Noise levels are given as Eb/N0, the energy of an information bit over the noise density. A frame
+carries one information bit a symbol and has two samples a symbol, so the signal-to-noise ratio of a
+sample (its squared amplitude over the variance of the complex noise) is Eb/N0 − 3 dB. The model's
+channel adds noise at this ratio and then rounds and clips the samples to 8 bits. There is no
+error-rate target. The decisions must equal the model's, bit for bit, at every noise level.
+
 Arithmetic
 ----------
 
