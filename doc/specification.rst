@@ -304,7 +304,7 @@ Cycle budget
 
 An inner pass is 33 × 256 = 8,448 cycles and an outer pass 17 × 64 = 1,088, so an iteration is
 9,536 cycles and six are 57,216. The frame target is 58,000 cycles, which leaves 784 cycles a frame
-for pipeline fill, RAM latency, the three-cycle backward offset and pass changes, about 65 cycles per
+for pipeline fill, RAM latency, the four-cycle backward offset and pass changes, about 65 cycles per
 pass. Passes follow each other with no idle cycle. The next frame's first inner pass starts as soon
 as the last outer pass ends, because iteration one reads no a priori from the outer-to-inner RAM
 while the output unit drains it. The next frame's first outer pass waits for that drain to finish,
