@@ -216,8 +216,9 @@ The outcomes at a frame start (a sample with ``smp_first`` = 1) are:
      - no frame is being filled
      - The new frame is ignored without an event.
 
-A buffer is free again once its frame has been decoded. When the decoder frees a buffer in the same
-cycle in which a frame start is processed, the frame start finds that buffer free.
+A buffer is free again once the sixth inner pass over its frame has ended, one outer pass (about
+1,100 cycles) before the frame's first word. When the decoder frees a buffer in the same cycle in
+which a frame start is processed, the frame start finds that buffer free.
 
 A sample without ``smp_first`` is stored only while a frame is being filled. After the 2,048th
 sample the frame is complete, and further samples without ``smp_first`` (a long frame) are ignored
@@ -225,8 +226,10 @@ without an event. Samples are also ignored after a dropped or ignored frame star
 and while the core is in reset, up to the next accepted frame start. A frame start that comes right
 after a complete frame is not a short frame.
 
-The decoder finishes a frame within 58,000 ``clk_core`` cycles. Frames that arrive faster than that
-on average fill both buffers and are then dropped.
+The last word of a frame is transferred within 58,000 ``clk_core`` cycles of the later of its last
+sample and the previous frame's last word, plus the cycles in which ``out_ready`` held one of its
+words back. Frames that arrive on average faster than the decoder sends them fill both buffers and
+are then dropped.
 
 Output
 ------
@@ -276,7 +279,9 @@ whole words only. Reserved bits read as zero, and writes to them are ignored.
    * - 0x008
      - ``STATUS``
      - RO
-     - Bit 0 ``CORE_RESET``: the core is in reset. Bit 1 ``BUSY``: the decoder is working on a frame
+     - Bit 0 ``CORE_RESET``: the core is in reset. Bit 1 ``BUSY``: 1 from the cycle after a frame is
+       taken from its buffer to the end of its sixth outer pass, so 0 while a frame is only being
+       received or its words wait at the output
    * - 0x00C
      - ``EVENTS``
      - W1C
@@ -300,7 +305,9 @@ whole words only. Reserved bits read as zero, and writes to them are ignored.
      - Number of ``SHORT_FRAME`` events, 32 bits, wraps, reset 0
 
 The counters and ``EVENTS`` are cleared only by ``ahb_hresetn``. ``STATUS`` follows the core through
-a synchronizer, two to three ``clk_ahb`` cycles behind it.
+a two-flop synchronizer. A read of ``STATUS`` shows the core's state at the ``clk_ahb`` edge before
+the read's address phase, or at the edge before that if the first synchronizer flop goes
+metastable.
 
 ``ahb_irq`` is a register that holds the OR of ``EVENTS & IRQ_ENABLE`` from the previous cycle, so it
 rises one ``clk_ahb`` cycle after an enabled event bit is set, and falls one cycle after the last
@@ -370,9 +377,9 @@ Each core event flips a toggle in the ``clk_core`` domain, in the cycle after th
 - ``FRAME_DROPPED`` and ``SHORT_FRAME``: the frame start, one ``clk_core`` cycle after the port
   samples ``smp_first``.
 
-The toggle is synchronized into ``clk_ahb``. The ``EVENTS`` bit and the counter are updated at the
-third or fourth ``clk_ahb`` edge after the toggle flips, so a read whose data phase starts 90 ns after
-a frame's last transfer already counts it. ``ahb_irq`` follows one ``clk_ahb`` cycle later.
+The toggle is synchronized into ``clk_ahb``. The ``EVENTS`` bit and the counter are updated together,
+at the third or fourth ``clk_ahb`` edge after the toggle flips, so a read whose data phase starts
+90 ns after a frame's last transfer already counts it. ``ahb_irq`` follows one ``clk_ahb`` cycle later.
 
 Because every event crosses as a toggle, events of one kind that come closer together than two
 ``clk_ahb`` cycles (40 ns) may be counted fewer times than they occurred. Decoded frames are

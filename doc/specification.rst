@@ -100,6 +100,12 @@ branch (*a*, *b*) at sample *s* is rounded to the π/16 grid:
 so that the whole reference of branch (θ, *a*, *b*) lies at 2θ + tilt(*n*) + R (π/16 units). The
 rounding costs at most 5.6 degrees of phase.
 
+Noise levels are given as Eb/N0, the energy of an information bit over the noise density. A frame
+carries one information bit a symbol and has two samples a symbol, so the signal-to-noise ratio of a
+sample (its squared amplitude over the variance of the complex noise) is Eb/N0 − 3 dB. The model's
+channel adds noise at this ratio and then rounds and clips the samples to 8 bits. There is no
+error-rate target. The decisions must equal the model's, bit for bit, at every noise level.
+
 Arithmetic
 ----------
 
@@ -298,7 +304,7 @@ Cycle budget
 
 An inner pass is 33 × 256 = 8,448 cycles and an outer pass 17 × 64 = 1,088, so an iteration is
 9,536 cycles and six are 57,216. The frame target is 58,000 cycles, which leaves 784 cycles a frame
-for pipeline fill, RAM latency, the three-cycle backward offset and pass changes, about 65 cycles per
+for pipeline fill, RAM latency, the four-cycle backward offset and pass changes, about 65 cycles per
 pass. Passes follow each other with no idle cycle. The next frame's first inner pass starts as soon
 as the last outer pass ends, because iteration one reads no a priori from the outer-to-inner RAM
 while the output unit drains it. The next frame's first outer pass waits for that drain to finish,
