@@ -30,7 +30,7 @@ module sccc_tb;
   localparam logic [2:0] SIZE_DOUBLEWORD = 3'b011;
 
   // vectors
-  localparam int FRAMES_IN_FILES = 9;
+  localparam int FRAMES_IN_FILES = 11;
   localparam int FRAME_SAMPLES = 2048;
   localparam int FRAME_WORDS = 32;
 
@@ -39,8 +39,28 @@ module sccc_tb;
   localparam int FAINT_FRAME_A = 7;
   localparam int FAINT_FRAME_B = 8;
 
+  // noiseless frames at amplitude 127 and 90, held to the transmitted bits and not to the model
+  localparam int STRONG_FRAME_A = 9;
+  localparam int STRONG_FRAME_B = 10;
+
+  // random traffic draws from the frames held to the model
+  localparam int MODEL_FRAMES = 9;
+
   function automatic bit frame_is_weak(input int frame);
-    return frame >= WEAK_FRAME;
+    return frame >= WEAK_FRAME && frame <= FAINT_FRAME_B;
+  endfunction
+
+  function automatic bit frame_is_strong(input int frame);
+    return frame >= STRONG_FRAME_A;
+  endfunction
+
+  function automatic string reference_of(input int frame);
+    string name;
+    name = "model";
+    if (frame_is_strong(frame)) begin
+      name = "sent";
+    end
+    return name;
   endfunction
 
   // throughput target
@@ -206,7 +226,7 @@ module sccc_tb;
     if (sample_memory[FRAMES_IN_FILES * FRAME_SAMPLES - 1] == 16'h8181
         || decoded_memory[FRAMES_IN_FILES * FRAME_WORDS - 1] == 32'h8181_8181
         || sent_memory[FRAMES_IN_FILES * FRAME_WORDS - 1] == 32'h8181_8181) begin
-      fail("vectors shorter than nine frames");
+      fail("vectors shorter than eleven frames");
     end
 
     // the model decodes the clean and 7 dB frames without error
@@ -215,10 +235,10 @@ module sccc_tb;
       for (int word = 0; word < FRAME_WORDS; word++) begin
         bit_errors += $countones(decoded_memory[frame * FRAME_WORDS + word] ^ sent_memory[frame * FRAME_WORDS + word]);
       end
-      if (!frame_is_weak(frame) && bit_errors != 0) begin
+      if (!frame_is_weak(frame) && !frame_is_strong(frame) && bit_errors != 0) begin
         fail($sformatf("vectors: the model decodes frame %0d with %0d bit errors", frame, bit_errors));
       end
-      if (frame_is_weak(frame)) begin
+      if (frame_is_weak(frame) || frame_is_strong(frame)) begin
         note($sformatf("frame %0d: the model leaves %0d bit errors against the transmitted bits", frame, bit_errors));
       end
     end
@@ -664,7 +684,8 @@ module sccc_tb;
         fail($sformatf("unexpected output word %h (no frame expected)", out_data));
       end else begin
         frame = expected_frames[0];
-        expected = decoded_memory[frame * FRAME_WORDS + word_index];
+        expected = frame_is_strong(frame) ? sent_memory[frame * FRAME_WORDS + word_index]
+                                          : decoded_memory[frame * FRAME_WORDS + word_index];
         if (word_index == 0) begin
           first_word_cycle = core_cycle;
           ready_whole_frame = 1'b1;
@@ -672,7 +693,8 @@ module sccc_tb;
         if (out_data !== expected) begin
           frame_word_errors = frame_word_errors + 1;
           if (frame_word_errors <= 4) begin
-            fail($sformatf("frame %0d word %0d: out_data %h, model %h", frame, word_index, out_data, expected));
+            fail($sformatf("frame %0d word %0d: out_data %h, %s %h", frame, word_index, out_data, reference_of(frame),
+                           expected));
           end
         end
         frame_bit_errors += $countones(out_data ^ sent_memory[frame * FRAME_WORDS + word_index]);
@@ -690,8 +712,8 @@ module sccc_tb;
           for (int word = 0; word < FRAME_WORDS; word++) begin
             bit_errors += $countones(decoded_memory[frame * FRAME_WORDS + word] ^ sent_memory[frame * FRAME_WORDS + word]);
           end
-          note($sformatf("frame %0d out: %0d of 32 words differ from the model; %0d bit errors against the transmitted bits (model %0d)",
-                         frame, frame_word_errors, frame_bit_errors, bit_errors));
+          note($sformatf("frame %0d out: %0d of 32 words differ from the %s words; %0d bit errors against the transmitted bits (model %0d)",
+                         frame, frame_word_errors, reference_of(frame), frame_bit_errors, bit_errors));
           if (!frame_is_weak(frame) && frame_bit_errors != 0) begin
             fail($sformatf("frame %0d: %0d decoded bits differ from the transmitted bits", frame, frame_bit_errors));
           end
@@ -933,10 +955,11 @@ module sccc_tb;
     end
   endtask
 
-  // noisy: the weak frame and the two noiseless ones, samples at the converter rate with gaps
+  // noisy: the weak frame and the two noiseless ones, samples at the converter rate with gaps,
+  // then the two strong frames with a sample in every cycle
 
   task automatic test_noisy();
-    watchdog_cycles = 230000;
+    watchdog_cycles = 350000;
     start_run();
     send_frame(WEAK_FRAME, 4);
     expect_frame(WEAK_FRAME);
@@ -945,9 +968,15 @@ module sccc_tb;
     wait_frames_out(1);
     send_frame(1, 4);
     expect_frame(1);
+    wait_frames_out(2);
+    send_frame(STRONG_FRAME_A);
+    expect_frame(STRONG_FRAME_A);
     wait_frames_out(3);
+    send_frame(STRONG_FRAME_B);
+    expect_frame(STRONG_FRAME_B);
+    wait_frames_out(5);
     settle_events();
-    check_counts(3, 0, 0, "noisy");
+    check_counts(5, 0, 0, "noisy");
   endtask
 
   // backpressure: random out_ready and one long stall inside a frame's words
@@ -956,8 +985,8 @@ module sccc_tb;
     int first_frame;
     int second_frame;
     watchdog_cycles = 200000;
-    first_frame = seed % FRAMES_IN_FILES;
-    second_frame = (seed + 3) % FRAMES_IN_FILES;
+    first_frame = seed % MODEL_FRAMES;
+    second_frame = (seed + 3) % MODEL_FRAMES;
     ready_percent = random_range(25, 75);
     note($sformatf("out_ready high %0d%% of cycles, frames %0d and %0d", ready_percent, first_frame, second_frame));
     start_run();
@@ -1996,7 +2025,7 @@ module sccc_tb;
               idle = random_range(0, 3);
             end
           end else begin
-            frame = random_range(0, FRAMES_IN_FILES - 1);
+            frame = random_range(0, MODEL_FRAMES - 1);
             position = 0;
             case (random_range(0, 3))
               0: remaining = FRAME_SAMPLES;
@@ -2095,7 +2124,7 @@ module sccc_tb;
       ahb_write(ADDRESS_CTRL, 32'h1);
       ahb_wait(2);
       wait_core(6);
-      frame = random_range(0, FRAMES_IN_FILES - 1);
+      frame = random_range(0, MODEL_FRAMES - 1);
       send_frame(frame);
       expect_frame(frame);
       wait_frames_out(frames_out + 1);
