@@ -116,8 +116,27 @@ if {[llength $scan_registers]} {
   # its own clear arrives within the cycle (the recovery check times the same net), and it stays
   # clear to the release. So a path through a clear into a register of the same reset captures
   # nothing. The paths into unreset registers, event toggles, SRAM pins and outputs stay timed.
-  set_false_path -through $core_clears -to [get_cells -of_objects $core_clears]
-  set_false_path -through $fabric_clears -to [get_cells -of_objects $fabric_clears]
+  # A crossing keeps its bound, so only the registers of the reset's own clock are taken.
+  proc data_pins {clears clock} {
+    set domain [dict create]
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set domain [get_full_name $cell] 1
+    }
+    set pins {}
+    foreach cell [get_cells -of_objects $clears] {
+      if {![dict exists $domain [get_full_name $cell]]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {D SCD SCE}} {
+          lappend pins $pin
+        }
+      }
+    }
+    return $pins
+  }
+  set_false_path -through $core_clears -to [data_pins $core_clears clk_core]
+  set_false_path -through $fabric_clears -to [data_pins $fabric_clears clk_ahb]
 
   # ahb_hresetn asserts asynchronously, and AHB-Lite samples no slave output while it is low. It
   # is low for at least two clk_ahb cycles, far longer than the clear-to-output delay, so the

@@ -459,9 +459,9 @@ The minimum lengths come from the synchronizers that each reset must pass or cle
        period, so ``STATUS.CORE_RESET`` captures every core reset.
    * - ``ahb_hresetn``
      - 4 ``clk_core`` cycles and 2 ``clk_ahb`` cycles
-     - ``ENABLE`` clears at once and must pass the core's two-flop synchronizer before the reset
-       ends, so that no frame start after the reset is taken on the old value. That takes three
-       ``clk_core`` edges (see Sample input). A fourth cycle is needed because the release is
+     - ``ENABLE`` clears at once, reaches the core's two-flop synchronizer within 4 ns (a bound of
+       the constraints) and must pass it before the reset ends, so that no frame start after the
+       reset is taken on the old value. That takes three ``clk_core`` edges (see Sample input). A fourth cycle is needed because the release is
        asynchronous to ``clk_core``: a frame start sampled at the edge nearest the release must also
        see ``ENABLE`` low. The two ``clk_ahb`` cycles load the slave's own synchronizers, which have
        no reset, with the current core status, so ``STATUS`` is valid in the first read after the
