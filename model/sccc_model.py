@@ -166,7 +166,8 @@ def projections(i_sample, q_sample, tilt):
     """Derotate one sample by the tilt phase and project it on the 16 angles m*pi/16."""
     i_derotated = (i_sample * cos32(tilt) + q_sample * sin32(tilt)) >> 6
     q_derotated = (q_sample * cos32(tilt) - i_sample * sin32(tilt)) >> 6
-    table = [(i_derotated * COS16[m] + q_derotated * SIN16[m]) >> 4 for m in range(16)]
+    # a shift of 5 puts the matched channel metric near the sample amplitude, so it clips only at full scale
+    table = [(i_derotated * COS16[m] + q_derotated * SIN16[m]) >> 5 for m in range(16)]
     return table + [-value for value in table]
 
 

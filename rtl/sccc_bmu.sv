@@ -121,9 +121,9 @@ module sccc_bmu (
   // e at the phase equal to e mod 16, so every lookup reads an entry with its sign already applied.
   // The two entries whose phase leaves the window at a rotation come back negated, since
   // phase p + 16 is the negated phase p.
-  logic signed [10:0] projection [2][16];
-  logic signed [10:0] loaded_entry [2][16];
-  logic signed [10:0] rotated_entry [2][16];
+  logic signed [9:0] projection [2][16];
+  logic signed [9:0] loaded_entry [2][16];
+  logic signed [9:0] rotated_entry [2][16];
 
   // Product by a table coefficient, as shifts and adds shared between entries
   function automatic logic signed [14:0] scaled(input logic signed [8:0] value, input int factor);
@@ -157,7 +157,7 @@ module sccc_bmu (
       localparam int SINE = int'(sin32(e));
       localparam bit COSINE_ADDED = (COSINE < 0) == NEGATED_LOAD;
       localparam bit SINE_ADDED = (SINE < 0) == NEGATED_LOAD;
-      localparam logic signed [14:0] BIAS = NEGATED_LOAD ? 15'sd15 : 15'sd0;
+      localparam logic signed [14:0] BIAS = NEGATED_LOAD ? 15'sd31 : 15'sd0;
       logic signed [14:0] cosine_part;
       logic signed [14:0] sine_part;
       logic signed [14:0] shifted;
@@ -165,17 +165,18 @@ module sccc_bmu (
       assign cosine_part = scaled(derotated_i[s], COSINE < 0 ? -COSINE : COSINE);
       assign sine_part = scaled(derotated_q[s], SINE < 0 ? -SINE : SINE);
 
-      // The negated floor of x / 16 is the floor of (15 - x) / 16
+      // The negated floor of x / 32 is the floor of (31 - x) / 32. A shift of 5 keeps the
+      // matched branch metric near the sample amplitude, so it clips only at full scale.
       if (COSINE_ADDED && SINE_ADDED) begin : g_sum
-        assign shifted = (cosine_part + sine_part + BIAS) >>> 4;
+        assign shifted = (cosine_part + sine_part + BIAS) >>> 5;
       end else if (COSINE_ADDED) begin : g_cosine_first
-        assign shifted = (cosine_part - sine_part + BIAS) >>> 4;
+        assign shifted = (cosine_part - sine_part + BIAS) >>> 5;
       end else if (SINE_ADDED) begin : g_sine_first
-        assign shifted = (sine_part - cosine_part + BIAS) >>> 4;
+        assign shifted = (sine_part - cosine_part + BIAS) >>> 5;
       end else begin : g_negated_sum
-        assign shifted = (BIAS - cosine_part - sine_part) >>> 4;
+        assign shifted = (BIAS - cosine_part - sine_part) >>> 5;
       end
-      assign loaded_entry[s][e] = shifted[10:0];
+      assign loaded_entry[s][e] = shifted[9:0];
 
       if (WRAPS) begin : g_wrap
         assign rotated_entry[s][e] = -projection[s][(e + 2) % 16];
@@ -233,9 +234,9 @@ module sccc_bmu (
       localparam int ODD_ENTRY_1 = lookup_phase(1'b1, a, b, 1'b1) % 16;
       localparam int BUTTERFLY_0 = (a * 4 + b) * 10;
       localparam int BUTTERFLY_1 = ((4 + a) * 4 + b) * 10;
-      logic signed [10:0] term_0;
-      logic signed [10:0] term_1;
-      logic signed [11:0] sum;
+      logic signed [9:0]  term_0;
+      logic signed [9:0]  term_1;
+      logic signed [10:0] sum;
       logic               clip_high;
       logic               clip_low;
       logic signed [7:0]  quotient;
@@ -243,12 +244,12 @@ module sccc_bmu (
 
       assign term_0 = active_parity ? projection[0][ODD_ENTRY_0] : projection[0][EVEN_ENTRY_0];
       assign term_1 = active_parity ? projection[1][ODD_ENTRY_1] : projection[1][EVEN_ENTRY_1];
-      assign sum = 12'(term_0) + 12'(term_1);
+      assign sum = 11'(term_0) + 11'(term_1);
 
-      assign clip_high = sum >= 12'sd512;
-      assign clip_low = sum <= -12'sd512;
+      assign clip_high = sum >= 11'sd512;
+      assign clip_low = sum <= -11'sd512;
       assign quotient = clip_high ? 8'sd127 : (clip_low ? -8'sd128 : sum[9:2]);
-      assign round = clip_low || (!clip_high && sum[11] && (sum[1:0] != 2'd0));
+      assign round = clip_low || (!clip_high && sum[10] && (sum[1:0] != 2'd0));
 
       assign gamma_next[BUTTERFLY_0 +: 10] = apriori_term[b] + 10'(~quotient) + 10'(!round);
       assign gamma_next[BUTTERFLY_1 +: 10] = apriori_term[b] + 10'(quotient) + 10'(round);
