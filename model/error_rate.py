@@ -1,6 +1,6 @@
 """Bit and frame errors of the model over transmit amplitudes and Eb/N0.
 
-usage: python3 model/error_rate.py [--amplitudes 20 40 64] [--ebn0 1 3 5 7 none] [--frames 40] [--jobs 3]
+usage: python3 model/error_rate.py [--amplitudes 20 40 64] [--ebn0 1 3 5 5.5 6 7 none] [--frames 25] [--jobs 3]
 Frame f carries the information bits of seed 1000 + f and the noise of seed 2000 + f at every point,
 so two runs with the same arguments decode the same frames.
 """
@@ -41,8 +41,8 @@ def run_frame(task):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--amplitudes", nargs="+", type=float, default=[20.0, 40.0, 64.0])
-    parser.add_argument("--ebn0", nargs="+", type=level_of, default=[1.0, 3.0, 5.0, 7.0, None])
-    parser.add_argument("--frames", type=int, default=40)
+    parser.add_argument("--ebn0", nargs="+", type=level_of, default=[1.0, 3.0, 5.0, 5.5, 6.0, 7.0, None])
+    parser.add_argument("--frames", type=int, default=25)
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
 
@@ -60,7 +60,7 @@ def main():
             frame_errors = sum(1 for errors, _ in point if errors > 0)
             spread = max(spread for _, spread in point)
             ber = bit_errors / (len(point) * model.FRAME_BITS)
-            level_text = "none" if level is None else "%.1f" % level
+            level_text = "none" if level is None else "%g" % level
             print("%9g %6s %6d %10d %8.2e %12d %7d" % (amplitude, level_text, len(point), bit_errors, ber,
                                                         frame_errors, spread))
     return 0
