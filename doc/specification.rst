@@ -122,8 +122,8 @@ All values are two's complement. ``>>`` is an arithmetic shift (floor).
      - *I*′ = (*I*·C[t] + *Q*·S[t]) >> 6, *Q*′ = (*Q*·C[t] − *I*·S[t]) >> 6, t = tilt(*n*)
      - 9 bits signed
    * - Projections
-     - P\ :sub:`s`\ [m] = (*I*′·C[m] + *Q*′·S[m]) >> 4, m = 0..15, P\ :sub:`s`\ [m + 16] = −P\ :sub:`s`\ [m]
-     - 12 bits signed
+     - P\ :sub:`s`\ [m] = (*I*′·C[m] + *Q*′·S[m]) >> 5, m = 0..15, P\ :sub:`s`\ [m + 16] = −P\ :sub:`s`\ [m]
+     - 10 bits signed
    * - Channel metric
      - g(θ, *a*, *b*) = sat\ :sub:`127`\ (trunc\ :sub:`4`\ (P\ :sub:`0`\ [(2θ + R\ :sub:`0`) mod 32] + P\ :sub:`1`\ [(2θ + R\ :sub:`1`) mod 32]))
      - ±127
@@ -145,17 +145,65 @@ All values are two's complement. ``>>`` is an arithmetic shift (floor).
 
 trunc\ :sub:`4` divides by 4 rounding toward zero, so the metric of θ + 8, whose reference is turned by
 π, is exactly the negative channel metric of θ. sat\ :sub:`127` clips to ±127. LLRs are
-ln(P(1)/P(0)) in metric units. Because max-log decoding does not depend on a common scale of its
-inputs, the channel metric needs no noise estimate.
+ln(P(1)/P(0)) in metric units.
+
+**Channel metric scale.** A noiseless sample of amplitude *A* (in LSB of the sample port) projects to
+about 2\ *A* on its own phase, so the channel metric of the matched branch is about *A* and reaches
+its limit of 127 only at full scale. Max-log decoding does not depend on a common scale of its
+inputs, so the channel metric needs no noise estimate as long as the branches near the received
+phase keep distinct metrics. In the model a clean frame decodes without error from an amplitude of
+3 LSB to full scale, and not at 2 LSB (four frames at each of 2, 3, 4, 8, 16, 40, 64, 72, 80, 90, 100
+and 127, ``python3 model/error_rate.py --amplitudes 2 3 4 8 16 40 64 72 80 90 100 127 --ebn0 none
+--frames 4``). A shift of 4 in the projections would double every metric. From an amplitude of
+about 64 on, every branch within about 60 degrees of the received phase would then get 127, and a
+clean frame at 80 or more loses about half its bits.
+
+The shift of 5 costs one bit of metric resolution, which shows at low amplitude. The table gives the
+frame errors of the model out of 25 frames a point (``python3 model/error_rate.py``), with those of
+a shift of 4 in parentheses. Every frame fails at 1 and 3 dB with either shift. Over 80 frames
+(``--amplitudes 20 40 --ebn0 5.75 6 --frames 80``) the failures at 5.75 and 6 dB are 23 and 9 at
+*A* = 20 against 16 and 6, and 18 and 5 at *A* = 40 against 14 and 6, so the loss at *A* = 20 is about
+0.1 dB and there is none at the model's default of 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0
+     - *A* = 20
+     - *A* = 40
+     - *A* = 64
+   * - 5.0 dB
+     - 22 (22)
+     - 20 (22)
+     - 20 (25)
+   * - 5.5 dB
+     - 11 (12)
+     - 9 (12)
+     - 9 (25)
+   * - 6.0 dB
+     - 1 (0)
+     - 0 (0)
+     - 0 (23)
+   * - 7.0 dB
+     - 0 (0)
+     - 0 (0)
+     - 0 (8)
+   * - noiseless
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
 
 **Modulo metrics.** The state metrics wrap around at 12 bits and are compared by the sign of their
-12-bit difference. This is exact while every two metrics compared differ by less than 2,048. From
-any state every state is reachable in three inner steps (the phase offsets 5\ *b*\ :sub:`1` +
-4\ *b*\ :sub:`2` are all 16 residues), so the spread of the 64 metrics is at most three times the
-spread of one step's branch metrics, 3 × (254 + 255) = 1,527, and a candidate of the compare is at
-most 509 further off: 2,036 < 2,048. The outer code reaches every state in two steps and stays far
-inside. The model checks the spread on every step; its largest value over the committed vectors is
-1,387.
+12-bit difference. This is exact while every two metrics compared differ by less than 2,048. The
+branch metrics of one step lie within 508 of each other: g within ±127, and A(*b*) among 0,
+L\ :sub:`a`\ (2\ *n*), L\ :sub:`a`\ (2\ *n* + 1) and their sum, which lie within 254 of each other
+because each LLR is within ±127. From any state every state is reachable in three inner steps (the
+phase offsets 5\ *b*\ :sub:`1` + 4\ *b*\ :sub:`2` are all 16 residues), so the spread of the 64
+metrics is at most 3 × 508 = 1,524, and a candidate of the compare is at most 508 further off:
+2,032 < 2,048. The outer code reaches every state in two steps and stays far inside. A clean frame
+drives g to ±127 only near full scale, so it comes closest to the bound there. The model checks the
+spread on every step. Its largest value is 1,082 over the committed vectors and 1,497 over the
+clean frames at amplitude 127 of the sweep above.
 
 **Stored metrics.** Metrics leave the recursions only as 8-bit distances to the best state of their
 step: the forward alpha words, the inner window-boundary betas and the outer alphas and boundary
