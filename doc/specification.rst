@@ -208,8 +208,8 @@ phase offsets 5\ *b*\ :sub:`1` + 4\ *b*\ :sub:`2` are all 16 residues), so the s
 metrics is at most 3 × 508 = 1,524, and a candidate of the compare is at most 508 further off:
 2,032 < 2,048. The outer code reaches every state in two steps and stays far inside. A clean frame
 drives g to ±127 only near full scale, so it comes closest to the bound there. The model checks the
-spread on every step. Its largest value is 1,082 over the committed vectors and 1,497 over the
-clean frames at amplitude 127 of the sweep above.
+spread on every step. Its largest value is 1,488 over the committed vectors (``strong_a``, a clean
+frame at amplitude 127) and 1,497 over the clean frames at amplitude 127 of the sweep above.
 
 **Stored metrics.** Metrics leave the recursions only as 8-bit distances to the best state of their
 step: the forward alpha words, the inner window-boundary betas and the outer alphas and boundary
