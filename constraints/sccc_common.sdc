@@ -83,8 +83,17 @@ if {[llength $scan_registers]} {
   # the first stage must take it by the second edge. 4 ns from the clk_ahb register, plus its clock
   # insertion and the setup time, stays well under one core period. ahb_hresetn clears the bit
   # through the same net, and its bound of 15 ns holds the input delay of 11 ns and the same 4 ns.
+  # Only the data pin is bound, since the scan data pin follows a core register in its chain.
   set enable_source [named_cells {u_ahb_regs.ctrl_enable$_DFFE_PN0P_}]
-  set enable_stage [named_cells {u_enable_sync.stage1$_DFF_P_}]
+  set enable_stage {}
+  foreach pin [get_pins -of_objects [named_cells {u_enable_sync.stage1$_DFF_P_}]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend enable_stage $pin
+    }
+  }
+  if {[llength $enable_stage] != 1} {
+    error "constraints: the ENABLE synchronizer has [llength $enable_stage] data pins"
+  }
   set_max_delay -ignore_clock_latency 4.0 -from $enable_source -to $enable_stage
   set_max_delay -ignore_clock_latency 15.0 -from [get_ports ahb_hresetn] -to $enable_stage
 
