@@ -22,10 +22,12 @@ set modes {func shift}
 set work [file normalize [setting RESET_ASSERTION_WORK $root/build/checks/reset_assertion]]
 set jobs [setting RESET_ASSERTION_JOBS 2]
 
-# Worst path of one kind through a set of pins, as a record
-proc worst_path {name through delay} {
-  set paths [find_timing_paths -through $through -path_delay $delay -group_path_count 1 \
-    -endpoint_path_count 1 -sort_by_slack]
+# Worst path of one kind through a set of clear pins and on through the outputs of their
+# registers, so that the recovery and removal checks at the clear pins are left out, as a record
+proc worst_path {name clears delay} {
+  set outputs [get_pins -of_objects [get_cells -of_objects $clears] -filter "direction == output"]
+  set paths [find_timing_paths -through $clears -through $outputs -path_delay $delay \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     puts "RECORD [list $name $delay none]"
     return
