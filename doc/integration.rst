@@ -384,10 +384,16 @@ models.
 
 ``write_sdc`` keeps the clocks, their uncertainty and propagation, the drivers and loads, the case
 analysis on ``scan_en`` and ``test_mode``, the derates and every exception. It leaves out the
-comments, so the written reasons for the exceptions (the core reset and the clock-domain crossings)
-stay in the mode files, and the Tcl variables, so the periods appear as numbers. It also writes the
-separate cell and net derates as one early and one late derate, which OpenSTA times the same. None
-of this changes the timing, as the check below shows.
+comments, so the written reasons for the exceptions (the core reset, the reset assertion, the
+``ENABLE`` crossing and the clock-domain crossings) stay in the mode files, and the Tcl variables, so
+the periods appear as numbers. It also writes the separate cell and net derates as one early and one
+late derate, which OpenSTA times the same. None of this changes the timing, as the check below shows.
+
+The reset false paths go with a setting of the timer rather than of the SDC: the assertion of each
+reset is timed through the clear pins of the registers that it clears, which OpenSTA does only with
+its clear-to-output arcs enabled. ``write_sdc`` does not keep that setting, so the writing session
+adds ``sta::set_preset_clr_arcs_enabled 1`` at the end of the file. Another timer needs its own
+equivalent setting, or it leaves the reset assertion untimed.
 
 Each written file is checked in a fresh session that has neither the mode files nor the helper. The
 file must contain no ``source`` command and no reference to ``/opt`` or to the environment, or it is

@@ -33,6 +33,9 @@ proc clock_source {net} {
 # A chain must not end on a synchronizer's first stage, or on any flop whose D comes from
 # another clock, a port or a constant
 proc ends_cleanly {inst clock} {
+  if {[string match *sync.stage1* [$inst getName]]} {
+    return 0
+  }
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
