@@ -7,6 +7,11 @@ order. The chip places it unrotated. These notes give what the chip must provide
 straps, clocks, resets, pin access and the scan tester's view. Ports and registers are described in
 the interface document, and the design itself in the specification.
 
+The figures in these notes are those of release 1.0: the frozen block of run r09 and its ECO of runs
+r11 and r13. The block laid out again from the mended RTL and constraints (run r14) has its own,
+in its run record, and they replace these once its ECO is signed off. The outline, pin sides and
+supply straps are the same in both.
+
 Outline and pins
 ----------------
 

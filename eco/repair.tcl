@@ -17,18 +17,21 @@ close $stream
 # every estimate, so the nets without wires are estimated again one by one after it. Nets that the
 # repair changes are estimated from placement too: their global routes would miss the new pins
 # (RSZ-0074).
-estimate_parasitics -placement
 source [file join [file dirname [info script]] .. flow extraction.tcl]
-read_routed $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-set estimated 0
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getWire] eq "NULL" && [$db_net getSigType] ni {POWER GROUND}} {
-    est::estimate_parasitic_net $net
-    incr estimated
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  read_routed $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+  set estimated 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getWire] eq "NULL" && [$db_net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
   }
+  utl::info FLW 980 "Estimated $estimated nets without wires from placement."
 }
-utl::info FLW 980 "Estimated $estimated nets without wires from placement."
+load_parasitics
 
 source [file join [file dirname [info script]] timing.tcl]
 proc report_timing_figures {label} {
@@ -169,12 +172,10 @@ foreach candidate $candidates {
   [$gate findITerm Y] connect $output
 }
 global_connect
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getWire] eq "NULL" && [$db_net getSigType] ni {POWER GROUND}} {
-    est::estimate_parasitic_net $net
-  }
-}
+
+# After instances are made and removed here, the resizer finds its parasitics out of step with the
+# design (EST-0104 in repair_design, run r14), so they are loaded again from the start.
+load_parasitics
 utl::info FLW 989 "Split [llength $candidates] replacements whose doubled input is critical."
 report_timing_figures "Split replacements"
 

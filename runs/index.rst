@@ -136,3 +136,13 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 0
      - 0 (router and KLayout)
      - 1.330
+   * - :doc:`r14_three_faults`
+     - 3b8f860
+     - GDS of the mended RTL and constraints; frozen sign-off with ``--record``: SIGNOFF PASS; own
+       checks and views pass; kit-update ECO stopped in its repair stage (EST-0104)
+     - +0.060
+     - 0
+     - +0.179 slow, +0.077 fast
+     - 0
+     - 0 (router and KLayout)
+     - 1.321

@@ -4,19 +4,19 @@ sccc,bench_frame_cycles,57432
 sccc,bench_frame_latency,57470
 sccc,bench_steady_end_ns,1.99863e+06
 sccc,bench_steady_start_ns,513437
-sccc,cell_area_um2,1.33031e+06
+sccc,cell_area_um2,1.32126e+06
 sccc,core_area_um2,3.67783e+06
 sccc,die_area_um2,3.73727e+06
-sccc,excepted_endpoints,13050
-sccc,exceptions,10
-sccc,hold_slack_ns,0.070359
-sccc,max_delays_ns,68.62
+sccc,excepted_endpoints,66832
+sccc,exceptions,15
+sccc,hold_slack_ns,0.076635
+sccc,max_delays_ns,87.62
 sccc,period_ns,8.62
-sccc,power_mw,109.221
-sccc,setup_slack_ns,0.183442
-sccc,synth_cells,143141
-sccc,timed_endpoints,48344
-sccc,wire_length_um,4.35058e+06
+sccc,power_mw,107.653
+sccc,setup_slack_ns,0.059996
+sccc,synth_cells,140740
+sccc,timed_endpoints,48042
+sccc,wire_length_um,4.33104e+06
 sccc_eco,bench_cycles,231919
 sccc_eco,bench_frame_cycles,57432
 sccc_eco,bench_frame_latency,57470
