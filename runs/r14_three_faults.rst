@@ -203,7 +203,22 @@ The same stage split 2,749 replacements in run r10 and ran on. A copy of the sta
 once, not kept) tried three ways on after the split: setting the parasitics source to placement
 again still failed, and loading the parasitics again as at the start of the stage (placement
 estimates, the routed nets' SPEF, then the nets without wires) let ``repair_design`` run. The stage
-now does the latter (``eco/repair.tcl``), and ``make eco`` was started again at 11:08 UTC.
+now does the latter (``eco/repair.tcl``), and ``make eco`` was started again at 11:08 UTC. The
+repair stage then ran to its end in 7 minutes:
 
-Not run here: the ``--release`` run, which compares with the figures just recorded, and the rest of
-the ECO with its sign-off.
+.. code-block:: text
+
+   [INFO FLW-0981] Setup repair: setup WNS 0.004 ns TNS 0.000 ns, hold WNS 0.150 ns slow 0.040 ns fast, 0 slew and 0 capacitance violations
+   [INFO FLW-0986] Repair resized 2907 replacements and 13 other cells.
+   [INFO FLW-0986] Repair moved 0 replacements and 0 other cells.
+   [INFO FLW-0986] Repair removed 0 replacements and 1 other cells.
+   [INFO FLW-0988] Repair added 3699 cells.
+   [INFO FLW-0981] Repaired and legalized: setup WNS 0.004 ns TNS 0.000 ns, hold WNS 0.150 ns slow 0.060 ns fast, 0 slew and 0 capacitance violations
+
+These figures are on estimated wiring for the replacements. The routing stage that follows (80
+minutes in run r13) began at 11:15 UTC and was still running when this record was written; the
+repair rounds on the routed wiring, the fanout stage, the ECO's sign-off and its own checks are
+not run.
+
+Not run here: the ``--release`` runs of both configurations, and the rest of the ECO with its
+sign-off and views.
