@@ -135,8 +135,9 @@ It checks the vectors against the model, runs the four-state reset check, runs `
 design, bench, mutants and coverage, runs the flow through placement, `signoff run --early` on the
 placed database, the floorplan and scan check, the feed-point list against the grid, and every own
 check on its bad input. On this machine it took 27.7 minutes at commit 78e36cf and 32.5 minutes at commit
-06c7be1, each on seven cores shared with a sign-off run, and 25.3 minutes at commit bd714da
-(`.ci/run` from a clean clone with an empty HOME, nothing else running); its aim is 20 minutes. The flow through
+06c7be1, each on seven cores shared with a sign-off run, 25.3 minutes at commit bd714da (`.ci/run`
+from a clean clone with an empty HOME, nothing else running) and 28.3 minutes at commit a3ba578
+(the same, beside the ECO's routing on 8 threads); its aim is 20 minutes. The flow through
 placement is the longer branch (about 21 minutes on 8 threads, placement 16), which the function
 checks run beside.
 
