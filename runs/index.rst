@@ -139,7 +139,7 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
    * - :doc:`r14_three_faults`
      - 3b8f860
      - GDS of the mended RTL and constraints; frozen sign-off with ``--record``: SIGNOFF PASS; own
-       checks and views pass; kit-update ECO through its repair stage, routing not finished
+       checks and views pass; kit-update ECO routed (−0.816 ns extracted), repair rounds not finished
      - +0.060
      - 0
      - +0.179 slow, +0.077 fast

@@ -215,10 +215,19 @@ repair stage then ran to its end in 7 minutes:
    [INFO FLW-0988] Repair added 3699 cells.
    [INFO FLW-0981] Repaired and legalized: setup WNS 0.004 ns TNS 0.000 ns, hold WNS 0.150 ns slow 0.060 ns fast, 0 slew and 0 capacitance violations
 
-These figures are on estimated wiring for the replacements. The routing stage that follows (80
-minutes in run r13) began at 11:15 UTC and was still running when this record was written; the
-repair rounds on the routed wiring, the fanout stage, the ECO's sign-off and its own checks are
-not run.
+These figures are on estimated wiring for the replacements. The routing stage that follows ran
+from 11:15 to 11:55 UTC, and the first repair round read its extraction as:
+
+.. code-block:: text
+
+   [INFO FLW-0970] With the fill margin: 1 slew and 13 capacitance violations.
+   [INFO FLW-0981] Routed, extracted: setup WNS -0.816 ns TNS -495.656 ns, hold WNS 0.156 ns slow -0.006 ns fast, 0 slew and 4 capacitance violations
+
+That is well below release 1.0's first round (−0.382 ns, TNS −42.372 ns in runs r11 and r13), from
+a frozen block with less setup margin (+0.060 ns against +0.183 ns) and the same estimated repair
+result. The first repair round was running at the end of the session, which stops it; the
+later rounds, the fanout stage, the ECO's sign-off and its own checks are not run. Whether the
+rounds of ``ECO_ROUTE_REPAIRS`` close this gap is open.
 
 Not run here: the ``--release`` runs of both configurations, and the rest of the ECO with its
 sign-off and views.

@@ -88,8 +88,10 @@ Open:
 
 - the kit-update ECO of the run r14 database, its sign-off and its views. Its repair stage first
   stopped with `[ERROR EST-0104] inconsistent parasitics state` after splitting 2,906 replacements;
-  it now loads the parasitics again after the split (`eco/repair.tcl`), and `make eco` was started
-  again, but its routing and repair rounds (about 4 h in run r13) do not end within this session;
+  it now loads the parasitics again after the split (`eco/repair.tcl`). `make eco` then repaired on
+  estimated wiring to +0.004 ns and routed, and the first repair round read −0.816 ns (TNS −495.7 ns)
+  on the extracted routing, against −0.382 ns in release 1.0; the repair rounds did not end within
+  this session;
 - the `--release` runs of both configurations on the mended design;
 - `make signoff` takes longer than one working session on this machine (about 8 h 30 min in run
   r13, whose last step was started again by hand in the next session);
