@@ -7,10 +7,9 @@ order. The chip places it unrotated. These notes give what the chip must provide
 straps, clocks, resets, pin access and the scan tester's view. Ports and registers are described in
 the interface document, and the design itself in the specification.
 
-The figures in these notes are those of release 1.0: the frozen block of run r09 and its ECO of runs
-r11 and r13. The block laid out again from the mended RTL and constraints (run r14) has its own,
-in its run record, and they replace these once its ECO is signed off. The outline, pin sides and
-supply straps are the same in both.
+The figures in these notes are those of the frozen block of run r14, which was laid out again from
+the mended RTL and constraints. The ECO's figures are given under Frozen block and ECO. The outline,
+pin order and supply straps are the same as in release 1.0.
 
 Outline and pins
 ----------------
@@ -84,24 +83,24 @@ low, since the core reset is taken through a clocked synchronizer.
      - Insertion at fast (ns)
      - Skew at slow (ns)
    * - ``clk_core``
-     - 1.679 to 2.205, mean register 2.067
-     - 0.739 to 0.970
-     - 0.525
+     - 1.693 to 2.247, mean register 2.092
+     - 0.746 to 0.989
+     - 0.555
    * - ``clk_ahb``
-     - 0.450 to 0.484
-     - 0.190 to 0.215
-     - 0.034
+     - 0.454 to 0.489
+     - 0.192 to 0.220
+     - 0.035
 
-These are from the routed block with extracted parasitics (run r09, ``make clock-tree``). The SRAM
-clocks lead the mean register arrival by 0.116 to 0.363 ns at slow, against the 0.2 ns that the flow
+These are from the routed block with extracted parasitics (run r14, ``make clock-tree``). The SRAM
+clocks lead the mean register arrival by 0.140 to 0.373 ns at slow, against the 0.2 ns that the flow
 plans.
 
 Test
 ----
 
 Scan shift runs both clocks at 40 ns with ``scan_en`` and ``test_mode`` at 1, and the chain lengths of
-the routed block are those below. ``scan_en`` and ``test_mode`` must be held at 0 in functional
-operation.
+the routed block of run r14 are those below. ``scan_en`` and ``test_mode`` must be held at 0 in
+functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +108,9 @@ operation.
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 5
+   * - 0 to 6
      - ``clk_core``
-     - 1,189
-   * - 6
-     - ``clk_core``
-     - 1,190
+     - 1,180
    * - 7
      - ``clk_ahb``
      - 127
@@ -126,8 +122,8 @@ Hand-off views
 ``build/views/frozen`` and ``build/views/eco``; ``make views-frozen`` and ``make views-eco`` write one
 set each. The databases are ``FROZEN_ODB`` and ``ECO_ODB``, each with the SDC and GDS that its flow
 wrote beside it. A view is made again only when the content of one of its inputs changes, and none
-of them is committed. On run r09 the frozen set took about nine minutes on two threads (``make
-views-frozen``).
+of them is committed. On run r14 the frozen set took about 7.5 minutes (``make views-frozen``, from
+10:08 to 10:16 UTC by the times of the files it wrote).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +185,7 @@ south to north, north and south pins from west to east. ``sccc_decoder_pins.csv`
 routed database, so it gives what the GDS holds. Its columns are the pin, direction, use, side, order
 along the side (from its west or south end), layer, centre from the die's lower left corner
 (``x_um``, ``y_um``) and size. The supply straps touch no edge and are listed with the side ``area``.
-Run r09 has these, as had run r06:
+Run r14 has these, as had runs r06 and r09:
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +234,11 @@ Each Liberty view is written by OpenROAD's ``write_timing_model`` in a session o
 that corner's standard-cell and SRAM Liberty loaded. With several corners loaded, every model would
 get the slow corner's clock-to-output. The session reads the routed database, the corner's SPEF and
 the database's own SDC, which holds the implementation constraints (the functional mode with
-``scan_en`` timed as a core input). The clocks are propagated and get no source latency. The driving
-cell that the constraints put on every input is left off ``clk_core`` and ``clk_ahb``, because the
-model would otherwise count it into every arc. The models carry no OCV derate. The ECO's views use
-their own extraction and the updated layer RC of the kit update.
+``scan_en`` timed as a core input). That SDC ends by enabling the timer's clear-to-output arcs, so
+the models contain the assertion of both resets. The clocks are propagated and get no source
+latency. The driving cell that the constraints put on every input is left off ``clk_core`` and
+``clk_ahb``, because the model would otherwise count it into every arc. The models carry no OCV
+derate. The ECO's views use their own extraction and the updated layer RC of the kit update.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +256,20 @@ their own extraction and the updated layer RC of the kit update.
      - 1.32 V, -40 C
      - 1.32 V, -55 C, their only fast view
 
-A model has setup and hold arcs on the inputs that reach a register (on ``rst_core_n`` setup only,
-since the constraints drop its hold check), clock-to-output arcs on the outputs, and the minimum and
-maximum clock-tree path of each clock. ``test_mode``, held at 0 in these constraints, has no arcs,
-and neither do ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]``, which no logic reads. The frozen views of
-run r09 give these clock-tree paths (rising edge):
+A model has setup and hold arcs on the inputs that reach a register, clock-to-output arcs on the
+outputs, and the minimum and maximum clock-tree path of each clock. ``test_mode``, held at 0 in these
+constraints, has no arcs, and neither do ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]``, which no logic
+reads. The two resets differ:
+
+- ``rst_core_n`` has a setup arc to ``clk_core`` and no other, since the constraints drop its hold
+  check and the pin reaches only the first stage of its synchronizer. The assertion leaves the
+  synchronizer as a ``clk_core`` path, so it shows in the falling clock-to-output arcs of the
+  outputs that the core reset clears (see Port timing).
+- ``ahb_hresetn`` has setup and hold arcs to both clocks. It also has combinational arcs to the 35
+  AHB-Lite outputs, because its assertion reaches them through the clear pins of the slave's
+  registers without a clock.
+
+The frozen views of run r14 give these clock-tree paths (rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +280,14 @@ run r09 give these clock-tree paths (rising edge):
      - Fast (ns)
      - Pin capacitance at slow
    * - ``clk_core``
-     - 1.37 to 1.84
-     - 0.91 to 1.22
-     - 0.66 to 0.87
-     - 0.218 pF
+     - 1.38 to 1.88
+     - 0.92 to 1.24
+     - 0.67 to 0.89
+     - 0.237 pF
    * - ``clk_ahb``
-     - 0.38 to 0.39
-     - 0.24 to 0.26
-     - 0.17 to 0.18
+     - 0.38 to 0.40
+     - 0.25 to 0.26
+     - 0.17 to 0.19
      - 0.035 pF
 
 These paths start at the pin with an ideal edge. The insertion delays under Clocks and resets are
@@ -293,10 +299,11 @@ Port timing
 -----------
 
 The port budgets of the interface document count from the mean register clock, so the models' arcs,
-which count from the clock pin, contain the block's insertion delay. On run r06 the worst arcs of
-each interface were these, with outputs loaded by 10 fF as in the constraints. This table was not
-derived again from the views of run r09; its clock-tree paths above are 0.02 to 0.07 ns longer at
-slow than those of r06.
+which count from the clock pin, contain the block's insertion delay. The frozen views of run r14 give
+the worst arcs of each interface below. A setup or hold figure is the largest of the rising and
+falling constraints over the ports of its row. An output's figure is its delay at the 10 fF load of
+the constraints, interpolated linearly between the first two load points of its table (1 fF and the
+next, which lies between 23.4 and 187.2 fF), as a timer does.
 
 .. list-table::
    :header-rows: 1
@@ -307,41 +314,63 @@ slow than those of r06.
      - Fast (ns)
    * - ``smp_*`` (setup, hold)
      - ``clk_core``
-     - -0.87, 1.03
-     - -0.46, 0.51
+     - -0.89, 1.09
+     - -0.47, 0.55
    * - ``out_ready`` (setup, hold)
      - ``clk_core``
-     - 1.35, 0.70
-     - 0.37, 0.43
-   * - AHB-Lite inputs (setup, hold)
+     - 1.38, 0.78
+     - 0.36, 0.46
+   * - AHB-Lite inputs other than ``ahb_hresetn`` (setup, hold)
      - ``clk_ahb``
-     - 1.55, -0.10
-     - 0.57, -0.02
+     - 1.22, -0.09
+     - 0.46, -0.02
+   * - ``ahb_hresetn`` (setup, hold)
+     - ``clk_ahb``
+     - 3.12, -0.07
+     - 1.19, 0.00
+   * - ``ahb_hresetn`` (setup, hold)
+     - ``clk_core``
+     - 1.65, 1.01
+     - 0.50, 0.53
    * - ``scan_in``, ``scan_en`` (setup, hold)
      - both
-     - 2.19, 0.97
-     - 0.83, 0.54
+     - 1.90, 0.99
+     - 0.77, 0.53
    * - ``rst_core_n`` (setup only)
      - ``clk_core``
-     - -0.10
-     - -0.25
+     - -0.30
+     - -0.32
    * - ``out_valid``, ``out_data``, ``out_last`` (clock to output)
      - ``clk_core``
-     - 2.23 to 2.50
-     - 1.02 to 1.11
+     - 2.28 to 2.67 rising, 4.53 to 5.59 falling
+     - 1.04 to 1.17 rising, 1.91 to 2.33 falling
    * - AHB-Lite outputs (clock to output)
      - ``clk_ahb``
-     - 0.88 to 3.14
-     - 0.38 to 1.24
+     - 0.89 to 3.08
+     - 0.38 to 1.22
    * - ``scan_out`` (clock to output)
      - both
-     - 1.78 to 3.60
-     - 0.71 to 1.46
+     - 1.95 to 3.63 rising, 1.84 to 6.19 falling
+     - 0.78 to 1.47 rising, 0.75 to 2.55 falling
+   * - AHB-Lite outputs from ``ahb_hresetn`` (combinational)
+     - none
+     - 1.36 to 4.08
+     - 0.54 to 1.59
 
-``ahb_hresetn`` also has arcs to ``clk_core``, where it enters the core's reset synchronizer. The
-sample input's negative setup and 1 ns hold come from the 1.3 to 1.8 ns of clock tree behind the pin.
-They hold when the chip clocks the sending registers with the latency that the port budgets assume
-(see Clocks and resets).
+The falling arcs of the decoded output are longer than the rising ones because they include the
+assertion of the core reset. That path runs from the synchronizer's second stage through the reset
+tree and the clear pins of the output registers, and the constraints time it (see Constraints). The
+same kind of path reaches ``scan_out[3]``, which has the highest falling arc.
+
+``ahb_hresetn`` enters ``clk_core`` at the core's event reset synchronizer and, through the clear of
+``CTRL.ENABLE``, at the ``ENABLE`` synchronizer. Its combinational arcs to the slave's outputs are
+false paths in the specification (Resets), because the bus samples no slave output while HRESETn is
+low. The constraints declare them false, but the models carry them all the same, so the chip must
+declare them false in its own constraints too.
+
+The sample input's negative setup and its hold of about 1.1 ns come from the 1.38 to 1.88 ns of
+clock tree behind the pin in the slow model of run r14. They hold when the chip clocks the sending
+registers with the latency that the port budgets assume (see Clocks and resets).
 
 Parasitics
 ----------
@@ -381,11 +410,11 @@ the mode's file from ``constraints/`` and propagates the clocks, as the flow doe
 tree. The port budgets count from the mean register clock arrival, which the ``signoff`` helper finds
 when the file is sourced. The written file keeps the result and not the procedure. Every port delay
 is a plain number against one register clock pin (``-reference_pin``), the register nearest the mean
-arrival at both corners. On run r09 these are ``u_outer_siso.o2i_address[8]$_SDFFCE_PN0P_/CLK``
-for ``clk_core`` and ``u_ahb_regs.short_count[8]$_DFFE_PN0P_/CLK`` for ``clk_ahb``, in both modes. The
-budgets therefore follow the clock tree at every corner, but the reference pins exist only in the
-routed netlist, so the file serves for timing the netlist with its SPEF and not for the timing
-models.
+arrival at both corners. On run r14 these are
+``u_inner_siso.u_backward_bmu.gamma[190]$_DFF_PN0_/CLK`` for ``clk_core`` and
+``u_ahb_regs.short_count[29]$_DFFE_PN0P_/CLK`` for ``clk_ahb``, in both modes. The budgets therefore
+follow the clock tree at every corner, but the reference pins exist only in the routed netlist, so
+the file serves for timing the netlist with its SPEF and not for the timing models.
 
 ``write_sdc`` keeps the clocks, their uncertainty and propagation, the drivers and loads, the case
 analysis on ``scan_en`` and ``test_mode``, the derates and every exception. It leaves out the
@@ -419,9 +448,32 @@ same figures as the writing session, times within 1 ps:
    * - Worst setup and hold slack
      - each clock, and the paths from or to each port bus
 
-On run r09 both modes pass with no difference above 0.0001 ps (160 port constants, 946 port times
-and 50 bus slacks). The worst slacks at slow are the flow's, +0.183 ns setup and +0.160 ns hold on
-``clk_core`` in the functional mode.
+On run r14 both modes pass, with a largest difference of 0.0000 ps as the check prints it. The
+counts of compared figures and the worst slacks at slow were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Port constants
+     - Port times
+     - Bus slacks
+     - ``clk_core`` setup, hold (ns)
+     - ``clk_ahb`` setup, hold (ns)
+   * - Functional
+     - 160
+     - 946
+     - 50
+     - +0.060, +0.179
+     - +4.682, +0.349
+   * - Shift
+     - 160
+     - 1,018
+     - 50
+     - +2.525, +0.179
+     - +24.287, +0.349
+
+The functional mode's +0.060 ns setup is the flow's final figure.
 
 Frozen block and ECO
 --------------------
