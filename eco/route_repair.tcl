@@ -8,6 +8,102 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
+# Chains of the resizer's own buffers (rebuffer*) in which each buffer drives only the next, within
+# a box of max_span um. All but the last of each chain are only delay.
+proc rebuffer_chains {block max_span} {
+  set dbu [$block getDbUnitsPerMicron]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![rebuffer_cell $inst]} {
+      continue
+    }
+    set driver [net_driver [[buffer_pin $inst input] getNet]]
+    if {$driver ne "NULL" && [rebuffer_cell $driver] && [next_rebuffer $driver] eq $inst} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set following [next_rebuffer [lindex $chain end]]] ne "NULL"} {
+      lappend chain $following
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach cell $chain {
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span <= $max_span} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc rebuffer_cell {inst} {
+  return [expr {[regexp {(^|/)rebuffer[0-9]+$} [$inst getName]]
+    && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+    && [buffer_pin $inst input] ne "NULL" && [buffer_pin $inst output] ne "NULL"}]
+}
+
+proc buffer_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {($direction eq "input" && [$iterm isInputSignal])
+        || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc next_rebuffer {inst} {
+  set net [[buffer_pin $inst output] getNet]
+  if {[llength [$net getBTerms]]} {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [rebuffer_cell [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
+# remove_buffers with no names strips every buffer, the clock tree too
+proc remove_rebuffer_chains {block when} {
+  set names {}
+  set chains [rebuffer_chains $block 100]
+  foreach chain $chains {
+    foreach inst [lrange $chain 0 end-1] {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 960 "$when: removed [llength $names] buffers from [llength $chains] rebuffer chains."
+}
+
 # ECO_REPAIR_MOVES: "all" lets the resizer buffer, clone, swap pins and resize, with the nets that
 # it changes estimated on global routes; "size" lets it only resize, so that every net keeps its
 # wires and its extracted parasitics, and no estimate enters its decisions. In "all", the global
@@ -23,9 +119,11 @@ if {$moves ni {all size}} {
 # cover all pins; without them, resizing crashed in the router's callback (signal 11).
 source [file join [file dirname [info script]] .. flow route_layers.tcl]
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+
+# Nets that the resizer changes are estimated from placement. Estimates on global routes stopped
+# run r14's first round with RSZ-0074 (a net whose route the router could not restore, GRT-0304).
 if {$moves eq "all"} {
-  global_route -start_incremental
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 
 source [file join [file dirname [info script]] .. flow extraction.tcl]
@@ -114,6 +212,55 @@ foreach iterm $violating_pins {
   }
 }
 
+# repair_timing strings its own buffers one after another on critical paths: after run r14's first
+# two rounds, 120 buffers stood in 15 such chains of 4 to 17 within 25 um, one of them 1.9 ns of a
+# -0.299 ns path. Each chain but its last buffer is removed before and after the setup repair.
+if {$moves eq "all"} {
+  remove_rebuffer_chains $block "Before the repair"
+  utl::info FLW 981 "Chains removed: [timing_summary]"
+}
+
+# Buffers beside weak drivers of long wires on failing paths. In run r14, two xnor2_1 cells, each
+# driving 230 to 360 um of wire to the next buffer with a slew of 1.1 to 1.3 ns, were on 290 of the
+# 300 worst paths, and the resizer had made no headway on them after 220 moves. Most of these cells
+# have no stronger size, so a buffer is put at the driver's pin, where the legalizer places it next
+# to the driver, and the driver then sees only its input.
+set weak_slew 0.5
+set weak_pins {}
+if {$moves eq "all"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "Cannot find the driver pin of [[$iterm getNet] getName] at [$inst getName]."
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 0 && [get_property $pin slew_max] > $weak_slew} {
+        lappend weak_pins $iterm
+      }
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $weak_pins {
+  lassign [$iterm getAvgXY] found x y
+  set net [get_nets -quiet [[$iterm getNet] getName]]
+  if {[llength $net] != 1} {
+    error "Cannot find the net [[$iterm getNet] getName]."
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]] -buffer_name eco_weak_buffer -net_name eco_weak_net
+}
+utl::info FLW 961 "Buffered [llength $weak_pins] drivers with a slew over $weak_slew ns on failing paths."
+utl::info FLW 981 "Weak drivers buffered: [timing_summary]"
+
 # Buffers are not removed: the merge of two nets stopped the incremental router here (GRT-0013).
 # The setup margin covers what the routing of the changes loses against the repair's figures.
 if {$moves eq "all"} {
@@ -121,6 +268,10 @@ if {$moves eq "all"} {
 } else {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
+}
+if {$moves eq "all"} {
+  remove_rebuffer_chains $block "After the setup repair"
+  utl::info FLW 981 "Chains removed: [timing_summary]"
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 utl::info FLW 981 "Timing repair: [timing_summary]"

@@ -135,6 +135,12 @@ that needs the project's proof; the proof is the argument in the constraints and
      - 86.7%, 90.0%
      - 86.7%, 90.0%
 
+The release run followed in the next session, ``signoff run signoff/sccc.toml --release -j 6``
+from 12:26 to 13:00 UTC beside the ECO's repair rounds, on the same build. The ``record`` check
+compared the 20 recorded figures and passed, and the verdict was **SIGNOFF PASS sccc: 30 passed;
+not applicable: frozen, rebuilt, levels, faults**. Its figures equal those of the ``--record`` run
+(setup +0.059996 ns, hold +0.076635 ns, 107.65 mW).
+
 The own checks on the final database: ``make scan-shift`` passes (eight chains, 1,180 flops on each
 ``clk_core`` chain and 127 on ``clk_ahb``, chain 7 now ending on
 ``u_ahb_regs.u_event_sync.data_out[0]``), ``make xcheck`` passes on the RTL (12,075 core and 12,064
