@@ -23,6 +23,13 @@ ECO_HOLD_MARGIN ?= 0.05
 # the target; a resized cell keeps its nets, so its routing loses little. The first round whose
 # extraction is clean ends the stage.
 ECO_ROUTE_REPAIRS ?= all:0 all:0 size:0.05 size:0.05
+# Useful skew after them (eco/skew.tcl): a register that starts failing paths is clocked from the
+# tree ECO_SKEW_LEVELS buffers above its leaf buffer if its inputs have this much setup slack and
+# its outputs this much hold slack. Three levels advanced run r14's register by 0.34 ns at slow.
+ECO_SKEW_LEVELS ?= 3
+ECO_SKEW_SETUP_SPARE ?= 0.5
+ECO_SKEW_HOLD_SPARE ?= 0.2
+ECO_SKEW_PASSES ?= 3
 # Rounds of the fanout repair after them, each followed by a resizing round at this setup margin
 ECO_FANOUT_ROUNDS ?= 1 2 3
 ECO_FANOUT_SETUP_MARGIN ?= 0.05
@@ -49,7 +56,10 @@ ECO_ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config_backend.mk $(ECO_RESU
 ECO_ROUTE_REPAIR_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_3_route.odb \
   $(addprefix $(ECO_SCRIPTS)/,extract.tcl route_repair.tcl route.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
-ECO_FANOUT_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
+ECO_SKEW_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_repair.odb \
+  $(addprefix $(ECO_SCRIPTS)/,extract.tcl skew.tcl route.tcl timing.tcl) \
+  $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
+ECO_FANOUT_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_skew.odb \
   $(addprefix $(ECO_SCRIPTS)/,extract.tcl fanout.tcl route_repair.tcl route.tcl timing.tcl) \
   $(addprefix $(FLOW_ROOT)/flow/,extraction.tcl route_layers.tcl fastroute.tcl)
 ECO_FINAL_INPUTS = $(ECO_COMMON_INPUTS) $(ECO_RESULTS)/eco_4_fanout.odb \
@@ -79,7 +89,10 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/eco_2_repair.odb FORCE
 $(ECO_STAMPS)/route-repair: $(ECO_RESULTS)/eco_3_route.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_REPAIR_INPUTS),hold $(ECO_HOLD_MARGIN) rounds $(ECO_ROUTE_REPAIRS))
 
-$(ECO_STAMPS)/fanout: $(ECO_RESULTS)/eco_4_repair.odb FORCE
+$(ECO_STAMPS)/skew: $(ECO_RESULTS)/eco_4_repair.odb FORCE
+	$(call eco_stamp,$(ECO_SKEW_INPUTS),levels $(ECO_SKEW_LEVELS) passes $(ECO_SKEW_PASSES) spare $(ECO_SKEW_SETUP_SPARE) $(ECO_SKEW_HOLD_SPARE))
+
+$(ECO_STAMPS)/fanout: $(ECO_RESULTS)/eco_4_skew.odb FORCE
 	$(call eco_stamp,$(ECO_FANOUT_INPUTS),hold $(ECO_HOLD_MARGIN) rounds $(ECO_FANOUT_ROUNDS) resize $(ECO_FANOUT_SETUP_MARGIN))
 
 $(ECO_STAMPS)/final: $(ECO_RESULTS)/eco_4_fanout.odb FORCE
@@ -137,6 +150,25 @@ $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 	cp $(ECO_RESULTS)/eco_4_repair_$$last.sdc $(ECO_RESULTS)/eco_4_repair.sdc && \
 	cp $(ECO_RESULTS)/eco_4_repair_$$last.odb $@
 
+# Useful skew on the extraction of the repaired wiring, then routing of the changed clock nets. A run
+# that moves no register passes its input on.
+$(ECO_RESULTS)/eco_4_skew.odb: $(ECO_STAMPS)/skew
+	rm -f $(ECO_RESULTS)/eco_4_skew_*
+	ECO_INPUT=eco_4_repair $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=eco_4_skew_extract
+	ECO_INPUT=eco_4_repair ECO_OUTPUT=eco_4_skew_placed \
+	  ECO_SKEW_LEVELS=$(ECO_SKEW_LEVELS) ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) \
+	  ECO_SKEW_SETUP_SPARE=$(ECO_SKEW_SETUP_SPARE) ECO_SKEW_HOLD_SPARE=$(ECO_SKEW_HOLD_SPARE) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/skew.tcl RUN_LOG_NAME_STEM=eco_4_skew
+	if [ -f $(ECO_RESULTS)/eco_4_skew_placed.clean ]; then \
+	  cp $(ECO_RESULTS)/eco_4_repair.sdc $(ECO_RESULTS)/eco_4_skew.sdc && \
+	  cp $(ECO_RESULTS)/eco_4_repair.odb $@; \
+	else \
+	  ECO_INPUT=eco_4_skew_placed ECO_OUTPUT=eco_4_skew_routed \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_4_skew_route && \
+	  cp $(ECO_RESULTS)/eco_4_skew_routed.sdc $(ECO_RESULTS)/eco_4_skew.sdc && \
+	  cp $(ECO_RESULTS)/eco_4_skew_routed.odb $@; \
+	fi
+
 # Fanout repair on the routed wiring (eco/fanout.tcl): in run r11 the sign-off electrical check
 # found 9 drivers with 9 to 12 load pins against the Liberty limit of 8, from replacements that
 # tie one net to two inputs and from the routers' antenna diodes. A round buffers the drivers over
@@ -145,8 +177,8 @@ $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_STAMPS)/route-repair
 # ends the stage; after the last round, its database is passed on and sign-off shows what is left.
 $(ECO_RESULTS)/eco_4_fanout.odb: $(ECO_STAMPS)/fanout
 	rm -f $(ECO_RESULTS)/eco_4_fanout_*
-	cp $(ECO_RESULTS)/eco_4_repair.odb $(ECO_RESULTS)/eco_4_fanout_0.odb
-	cp $(ECO_RESULTS)/eco_4_repair.sdc $(ECO_RESULTS)/eco_4_fanout_0.sdc
+	cp $(ECO_RESULTS)/eco_4_skew.odb $(ECO_RESULTS)/eco_4_fanout_0.odb
+	cp $(ECO_RESULTS)/eco_4_skew.sdc $(ECO_RESULTS)/eco_4_fanout_0.sdc
 	last=0; \
 	for round in $(ECO_FANOUT_ROUNDS); do \
 	  stem=eco_4_fanout_$$round; input=eco_4_fanout_$$last; \
