@@ -5,8 +5,8 @@
 #
 # For each such net, the loads are grouped by cell, and each antenna diode joins the group of the
 # nearest other load, whose gate it protects. The groups with the most setup slack (on the
-# extraction of the input) go to a new buffer (sg13g2_buf_2) until the driver's net is within the
-# limit with the buffer's input counted; the buffer stands at the centre of the cells that it
+# extraction of the input) go to new buffers (sg13g2_buf_2) until the driver's net is within the
+# limit with the buffers' inputs counted; each buffer stands at the centre of the cells that it
 # drives. Every other cell stays locked while the buffers are legalized, and the wires of the
 # changed nets are removed for eco/route.tcl. Without a driver over the limit, the stage writes its
 # input unchanged and a marker file.
@@ -87,6 +87,9 @@ foreach entry $drivers {
   lassign $entry driver fanout
   set net [$driver getNet]
   set driver_inst [$driver getInst]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "The clock net [$net getName] has $fanout loads; a buffer here would skew its subtree."
+  }
 
   # Load groups: cell -> pins; diodes join the nearest other load's group
   set groups [dict create]
@@ -137,50 +140,64 @@ foreach entry $drivers {
   }
   set ranked [lsort -real -decreasing -index 1 $ranked]
 
-  # Groups with the most slack move to the buffer until the driver's net holds at most the limit,
-  # the buffer's input included; the buffer's own net must stay within the limit too
-  set kept_pins [expr {$fanout + 1}]
-  set moved {}
-  set moved_pins 0
+  # Groups with the most slack move to buffers, each driving at most the limit, until the driver's
+  # net holds at most the limit with the buffers' inputs counted. Eight replacement a22oi with one
+  # net on B1 and B2 (16 pins, run r15) need two buffers.
+  set batches {}
+  set batch {}
+  set batch_pins 0
+  set kept_pins $fanout
   foreach group $ranked {
-    if {$kept_pins <= $limit} {
+    if {$kept_pins + [llength $batches] + ([llength $batch] > 0) <= $limit} {
       break
     }
     lassign $group name slack pins
-    if {$moved_pins + $pins > $limit} {
-      continue
+    if {$pins > $limit} {
+      error "[$net getName]: $name alone has $pins load pins"
     }
-    lappend moved $name
-    incr moved_pins $pins
+    if {$batch_pins + $pins > $limit} {
+      lappend batches $batch
+      set batch {}
+      set batch_pins 0
+    }
+    lappend batch $name
+    incr batch_pins $pins
     set kept_pins [expr {$kept_pins - $pins}]
   }
-  if {$kept_pins > $limit} {
-    error "[$net getName]: $fanout loads cannot be split by one buffer within the limit"
+  if {[llength $batch]} {
+    lappend batches $batch
+  }
+  if {$kept_pins + [llength $batches] > $limit} {
+    error "[$net getName]: $fanout loads cannot be split within the limit"
   }
 
-  incr buffer_index
-  incr added
-  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buffer_$buffer_index]
-  set new_net [odb::dbNet_create $block eco_fanout_net_$buffer_index]
-  set sx 0
-  set sy 0
-  set cells 0
-  foreach name $moved {
-    foreach iterm [dict get $groups $name] {
-      $iterm disconnect
-      $iterm connect $new_net
+  foreach moved $batches {
+    incr buffer_index
+    incr added
+    set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buffer_$buffer_index]
+    set new_net [odb::dbNet_create $block eco_fanout_net_$buffer_index]
+    set sx 0
+    set sy 0
+    set cells 0
+    set moved_pins 0
+    foreach name $moved {
+      foreach iterm [dict get $groups $name] {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved_pins
+      }
+      lassign [centre [$block findInst $name]] x y
+      incr sx $x
+      incr sy $y
+      incr cells
     }
-    lassign [centre [$block findInst $name]] x y
-    incr sx $x
-    incr sy $y
-    incr cells
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation [expr {$sx / $cells}] [expr {$sy / $cells}]
+    $buffer setPlacementStatus PLACED
+    lappend changed_nets $net $new_net
+    utl::info FLW 952 "[$net getName]: $fanout loads, $moved_pins moved to [$buffer getName] ([join $moved {, }])."
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
-  $buffer setLocation [expr {$sx / $cells}] [expr {$sy / $cells}]
-  $buffer setPlacementStatus PLACED
-  lappend changed_nets $net $new_net
-  utl::info FLW 952 "[$net getName]: $fanout loads, $moved_pins moved to [$buffer getName] ([join $moved {, }])."
 }
 
 # Legalization moves only the new buffers

@@ -14,6 +14,7 @@ utl::info FLW 981 "Routed, extracted: [timing_summary]"
 set levels $::env(ECO_SKEW_LEVELS)
 set setup_spare $::env(ECO_SKEW_SETUP_SPARE)
 set hold_spare $::env(ECO_SKEW_HOLD_SPARE)
+set fanout_limit 8
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -94,53 +95,93 @@ for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
       }
     }
     set leaf [$clock_pin getNet]
-    if {!$spare || [tree_net $leaf $levels] eq "NULL"} {
+    set tap [tree_net $leaf $levels]
+    if {!$spare || $tap eq "NULL"} {
       utl::info FLW 956 "$name starts a failing path but keeps its clock."
       continue
     }
-    dict lappend groups [$leaf getName] $inst
+    dict lappend groups [$tap getName] $inst
   }
   if {![dict size $groups]} {
     break
   }
 
-  # One buffer for each leaf, at the centre of its moved registers, of the leaf buffer's master
-  foreach leaf_name [dict keys $groups] {
-    set leaf [$block findNet $leaf_name]
-    set tap [tree_net $leaf $levels]
-    set registers [dict get $groups $leaf_name]
-
-    set xs {}
-    set ys {}
-    foreach inst $registers {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-
-    incr count
-    set master [[[driver_of $leaf] getInst] getMaster]
-    set buffer [odb::dbInst_create $block $master eco_skew_buffer_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_skew_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm X] connect $net
-    foreach inst $registers {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $net
-      incr moved
-    }
-    foreach changed [list $leaf $tap] {
-      if {$changed ni $changed_nets} {
-        lappend changed_nets $changed
+  # The registers under one tap join a new buffer of that tap with room, or a new one of the leaf
+  # buffer's master at their centre while the tap has room for it. Neither net may pass the
+  # Liberty fanout limit, which binds the tree too.
+  set placed 0
+  foreach tap_name [dict keys $groups] {
+    set tap [$block findNet $tap_name]
+    set waiting {}
+    foreach inst [dict get $groups $tap_name] {
+      set joined 0
+      foreach iterm [$tap getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match eco_skew_buffer_* [$buffer getName]]} {
+          set net [[$buffer findITerm X] getNet]
+          if {[llength [$net getITerms]] - 1 < $fanout_limit} {
+            lappend changed_nets [[$inst findITerm CLK] getNet] $net
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $net
+            incr moved
+            incr placed
+            set joined 1
+            utl::info FLW 958 "Pass $pass: [$inst getName] to [$net getName]."
+            break
+          }
+        }
+      }
+      if {!$joined} {
+        lappend waiting $inst
       }
     }
-    utl::info FLW 958 "Pass $pass: [llength $registers] registers of $leaf_name to eco_skew_clock_$count from [$tap getName]."
+
+    while {[llength $waiting]} {
+      set tap_loads [llength [$tap getITerms]]
+      if {$tap_loads - 1 >= $fanout_limit} {
+        foreach inst $waiting {
+          utl::info FLW 956 "[$inst getName] keeps its clock, since $tap_name has no room."
+        }
+        break
+      }
+      set registers [lrange $waiting 0 [expr {$fanout_limit - 1}]]
+      set waiting [lrange $waiting $fanout_limit end]
+
+      set xs {}
+      set ys {}
+      foreach inst $registers {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+
+      incr count
+      set leaf [[[lindex $registers 0] findITerm CLK] getNet]
+      set master [[[driver_of $leaf] getInst] getMaster]
+      set buffer [odb::dbInst_create $block $master eco_skew_buffer_$count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block eco_skew_clock_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm X] connect $net
+      lappend changed_nets $tap
+      foreach inst $registers {
+        set clock_pin [$inst findITerm CLK]
+        lappend changed_nets [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr moved
+        incr placed
+      }
+      utl::info FLW 958 "Pass $pass: [llength $registers] registers to eco_skew_clock_$count from $tap_name."
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+  if {!$placed} {
+    break
   }
   estimate_parasitics -placement
   read_routed $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
