@@ -486,20 +486,19 @@ outline, so the pin order, the abstract and the feed points above stand for both
 compares ports, pins, pin order and outline with the frozen database. The RTL, the constraints and
 so the port budgets and modes are the same.
 
-What changes is timing. Under the updated kit (12% more wire capacitance on Metal1 to Metal5) the
-frozen database of run r09 timed with its banned cells replaced gave, before repair, setup −1.043 ns
-at slow and ``clk_core`` insertion 2.046 ns and skew 0.458 ns (nominal delays, no port driver; run
-r10). The ECO's final database (run r11) gives setup +0.038 ns at slow, hold +0.210 ns at slow and
-+0.054 ns at fast, ``clk_core`` insertion 2.251 ns and skew 0.470 ns, ``clk_ahb`` 0.484 and 0.016 ns
-(its own report: nominal delays, no port driver); the clock-tree check, extracted and with the
-port driver as for the frozen block, reads ``clk_core`` 1.767 to 2.277 ns at slow with 0.510 ns
-skew, ``clk_ahb`` 0.493 ns with 0.036 ns, and SRAM clock leads of 0.146 to 0.370 ns, against 2.205 ns
-insertion and 0.525 ns skew of the frozen block. Integrators who balanced a top level to the frozen
-block's clock latency should allow for the 72 ps later ``clk_core`` insertion of the ECO. Its outline, macros, pins and grid equal the frozen block's (``make
-check-eco-frozen``, run r11), and the SDC that its views hand over equals the same mode
-constraints as the frozen block's (the SDC check). The nine buffers of the ECO's fanout stage stand
-inside the core and change no port. ``make views-eco`` wrote its views on run r11 (abstract and
-both SDC checks pass, 14 minutes on two threads), and again on the same database as rebuilt by run
-r13, where the comparison of the three timing models passed too (162 arcs, fast at most 0.484 of
-slow): the abstract and the pin order are the frozen block's, while the GDS, netlist, timing
-models and parasitics are the ECO's own.
+What changes is timing, and eight registers of the clock tree. Under the updated kit (12% more wire
+capacitance on Metal1 to Metal5) the repair rounds ended at −0.217 ns, with 86 of the 87 failing
+endpoints on paths from one select register of the backward ACS array. The ECO therefore clocks
+eight such registers (``u_inner_siso.u_backward_array.shuffle_select``) from two new buffers that
+tap the backward array's tree three levels above their leaves, so they launch up to 0.34 ns earlier
+at slow. Every other register keeps its leaf. The ECO's final database (run r15) gives setup
++0.035 ns at slow, hold +0.199 ns at slow and +0.058 ns at fast, ``clk_core`` insertion 2.306 ns and
+skew 0.472 ns, ``clk_ahb`` 0.491 and 0.018 ns (its own report: nominal delays, no port driver).
+The clock-tree check on sign-off's parasitics reads ``clk_core`` 1.819 to 2.325 ns at
+slow with 0.506 ns skew, against 1.693 to 2.247 ns of the frozen block, so a top level balanced to
+the frozen block should use the ECO's own timing models. The ECO's reset-assertion check fails at
+−0.132 ns (run r15), so its core reset assertion is not yet closed. ``make views-eco`` wrote its views on run r15 in 11 minutes:
+the abstract check (164 pins), both SDC checks (``clk_core`` setup +0.035 ns and hold +0.199 ns in
+the functional mode) and the comparison of the three timing models (162 arcs, fast at most 0.487
+of slow) pass. The abstract and the pin order are the frozen block's, while the GDS, netlist,
+timing models and parasitics are the ECO's own.

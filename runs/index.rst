@@ -138,11 +138,23 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
      - 1.330
    * - :doc:`r14_three_faults`
      - 3b8f860
-     - GDS of the mended RTL and constraints; frozen sign-off with ``--record``: SIGNOFF PASS; own
-       checks and views pass; kit-update ECO routed (−0.816 ns extracted), repair rounds not finished
+     - GDS of the mended RTL and constraints; frozen sign-off with ``--record`` and with
+       ``--release``: SIGNOFF PASS; own checks and views pass; kit-update ECO routed (−0.816 ns
+       extracted), continued in r15
      - +0.060
      - 0
      - +0.179 slow, +0.077 fast
      - 0
      - 0 (router and KLayout)
      - 1.321
+   * - :doc:`r15_eco_of_r14`
+     - e89ba83 to b61f334
+     - kit-update ECO of r14: repair rounds with chain removal and weak-driver buffers, useful skew
+       on 8 registers, fanout stage, ECO to GDS; ECO sign-off with ``--record``: SIGNOFF PASS; own
+       reset-assertion check FAIL (−0.132 ns), the other own checks and views pass
+     - +0.035 (updated kit)
+     - 0
+     - +0.199 slow, +0.058 fast
+     - \-
+     - 0 (router)
+     - 1.405

@@ -231,9 +231,5 @@ from 11:15 to 11:55 UTC, and the first repair round read its extraction as:
 
 That is well below release 1.0's first round (−0.382 ns, TNS −42.372 ns in runs r11 and r13), from
 a frozen block with less setup margin (+0.060 ns against +0.183 ns) and the same estimated repair
-result. The first repair round was running at the end of the session, which stops it; the
-later rounds, the fanout stage, the ECO's sign-off and its own checks are not run. Whether the
-rounds of ``ECO_ROUTE_REPAIRS`` close this gap is open.
-
-Not run here: the ``--release`` runs of both configurations, and the rest of the ECO with its
-sign-off and views.
+result. The first repair round was running at the end of the session, which stops it. The rest of
+the ECO, with its sign-off and views, is run r15 (``runs/r15_eco_of_r14.rst``).

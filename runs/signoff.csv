@@ -22,16 +22,16 @@ sccc_eco,bench_frame_cycles,57432
 sccc_eco,bench_frame_latency,57470
 sccc_eco,bench_steady_end_ns,1.99863e+06
 sccc_eco,bench_steady_start_ns,513437
-sccc_eco,cell_area_um2,1.40793e+06
+sccc_eco,cell_area_um2,1.40497e+06
 sccc_eco,core_area_um2,3.67783e+06
 sccc_eco,die_area_um2,3.73727e+06
-sccc_eco,excepted_endpoints,13050
-sccc_eco,exceptions,10
-sccc_eco,hold_slack_ns,0.053644
-sccc_eco,max_delays_ns,68.62
+sccc_eco,excepted_endpoints,66928
+sccc_eco,exceptions,15
+sccc_eco,hold_slack_ns,0.058376
+sccc_eco,max_delays_ns,87.62
 sccc_eco,period_ns,8.62
-sccc_eco,power_mw,113.231
-sccc_eco,setup_slack_ns,0.037654
-sccc_eco,synth_cells,143141
-sccc_eco,timed_endpoints,48344
-sccc_eco,wire_length_um,4.44774e+06
+sccc_eco,power_mw,111.884
+sccc_eco,setup_slack_ns,0.034973
+sccc_eco,synth_cells,140740
+sccc_eco,timed_endpoints,48090
+sccc_eco,wire_length_um,4.4231e+06

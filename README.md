@@ -10,11 +10,11 @@ capacitance on Metal1 to Metal5, eight cells banned) is taken by an ECO on the f
 
 ![routed layout, run r14](runs/routed_r14.png)
 
-The layouts of release 1.0 are `runs/routed_r09.png` (frozen block) and `runs/routed_r11_eco.png`
-(its ECO).
+The ECO's layout is `runs/routed_r15_eco.png`; those of release 1.0 are `runs/routed_r09.png`
+(frozen block) and `runs/routed_r11_eco.png` (its ECO).
 
 **Status.** Release 1.0 (commit d994f88) was signed off with `--release` on both designs in run r13.
-Three of its faults are mended since, and the mended block is not yet signed off as a whole:
+Three of its faults are mended since:
 
 - A clean frame above about 72 LSB decoded with half its bits wrong, because the channel metric
   clipped from an amplitude of 64 on. The BMU's projections are now shifted by 5 (RTL, model and
@@ -27,13 +27,20 @@ Three of its faults are mended since, and the mended block is not yet signed off
   bounded to 4 ns, and the interface states either value at the first two `clk_core` edges after
   the write and the new one from the third.
 
-The frozen block was laid out again from the mended RTL (run r14, commit 3b8f860, `make final`),
-and `signoff run signoff/sccc.toml --record` on it gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable). Its own
-checks pass: scan shift, four-state reset, clock tree and reset assertion, and the hand-off views
-with their checks. Open: the `--release` run of the mended frozen block, which compares with the
-figures just recorded, and the kit-update ECO of its database with its sign-off. Until these pass,
-the ECO column below is release 1.0's, on the RTL before the mend.
+The frozen block was laid out again from the mended RTL (run r14, commit 3b8f860, `make final`).
+`signoff run signoff/sccc.toml` on it gave **SIGNOFF PASS** with `--record` (29 checks) and then with
+`--release` (30 checks, the recorded figures compared). Its own checks pass: scan shift, four-state
+reset, clock tree and reset assertion, and the hand-off views with their checks.
 
+The kit-update ECO of that database closed timing in run r15 (commits e89ba83 to b61f334): setup
++0.035 ns and hold +0.058 ns on the updated extraction, after repair rounds that remove the
+resizer's buffer chains and buffer weak drivers of long wires, and a useful-skew stage that clocks
+eight registers from higher in their tree. `signoff run signoff/sccc_eco.toml --record` on it
+gave **SIGNOFF PASS** (30 checks), and its own checks of scan shift, clock tree, banned cells and
+frozen layout pass, but **the reset-assertion check fails on the ECO**: a `rst_core_n` assertion path
+through the clear of `u_outer_siso.window_start` into `u_outer_siso.beta[9]` reads −0.132 ns at slow
+in the functional mode on sign-off's parasitics, where the ECO's own timing gives it +0.110 ns. So the
+ECO is not closed. Its `--release` run is not yet run.
 **RTL freeze.** The RTL was frozen after the first full pass to GDS, with a cell area of 0.974 mm²
 (68,837 cells without ABC buffers, 8,451 flops) and 1.911 mm² at the start of placement with tie
 cells, scan flops and macros; at 52% utilization the core is 2,268.00 × 1,621.62 um (1.40:1, long
@@ -43,31 +50,31 @@ one: the testbench's clean frames at 127 and 90 LSB failed.
 
 ## Targets and measured results
 
-Frozen block: run r14, commit 3b8f860, installed kit, mended RTL and constraints. ECO: release 1.0,
-run r11 (commits 2c191e1 and 26ad4f8) on the frozen block of run r09, updated kit, repeated bit for
-bit in the clean release run r13 (commit 38b837e). `runs/index.rst` lists every run.
+Frozen block: run r14, commit 3b8f860, installed kit, mended RTL and constraints. ECO: run r15,
+commits e89ba83 to b61f334, on the r14 database with the updated kit. `runs/index.rst` lists every
+run.
 
-| Target | Specification | Frozen block (r14) | ECO of release 1.0 (r11, r13) |
+| Target | Specification | Frozen block (r14) | ECO (r15) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | **SIGNOFF PASS** with `--record` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable); `--release` not yet run | **SIGNOFF PASS** with `--release` (run r13, 31 checks) |
-| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.060 ns at slow, both modes, reset assertion included | +0.038 ns at slow (updated rules, both modes) |
-| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +4.682 ns at slow | +6.447 ns |
-| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.179 ns slow, +0.077 ns fast (sign-off `slack`) | +0.210 ns slow, +0.054 ns fast |
-| Reset assertion (`make reset-assertion`) | slack ≥ 0, each clear before the next edge | `rst_core_n` setup +0.088 ns slow, +3.084 ns fast; `ahb_hresetn` +2.509 ns slow, +3.393 ns fast (func and shift alike); hold ≥ +0.558 ns; latest clear 1.360 ns before the next edge at slow | not timed in release 1.0 |
-| `CTRL.ENABLE` into its synchronizer | ≤ 4 ns from the register, 15 ns from `ahb_hresetn` with its 11 ns input delay | +2.525 ns at slow for the worst path into the stage, from `ahb_hresetn` (sign-off `slack`) | 20 ns bound only |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | **SIGNOFF PASS** with `--record` (29 checks) and with `--release` (30 checks) | **SIGNOFF PASS** with `--record` (30 checks); `--release` not yet run |
+| `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.060 ns at slow, both modes, reset assertion included | +0.035 ns at slow (updated rules; ECO report and the views' SDC check), sign-off `slack` (+0.034973 ns) |
+| `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +4.682 ns at slow | +4.746 ns (views' SDC check, functional mode) |
+| Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.179 ns slow, +0.077 ns fast (sign-off `slack`) | +0.199 ns slow, +0.058 ns fast (sign-off `slack`, ECO report) |
+| Reset assertion (`make reset-assertion`) | slack ≥ 0, each clear before the next edge | `rst_core_n` setup +0.088 ns slow, +3.084 ns fast; `ahb_hresetn` +2.509 ns slow, +3.393 ns fast (func and shift alike); hold ≥ +0.558 ns; latest clear 1.360 ns before the next edge at slow | **FAIL**: `rst_core_n` setup −0.132 ns slow (func; +24.888 ns in shift), +3.098 ns fast; `ahb_hresetn` +2.515 ns slow, +3.395 ns fast; hold ≥ +0.533 ns; latest clear 1.988 ns before the next edge at slow |
+| `CTRL.ENABLE` into its synchronizer | ≤ 4 ns from the register, 15 ns from `ahb_hresetn` with its 11 ns input delay | +2.525 ns at slow for the worst path into the stage, from `ahb_hresetn` (sign-off `slack`) | within both bounds, sign-off `slack` (+0.034973 ns) |
 | Port budgets (west 3.9 ns in, east 3.4 ns out, north 11 / 10 ns) | against the mean register clock | met, sign-off `slack` and `sdc` | met, sign-off `slack` and `sdc` |
-| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.247 ns `clk_core` (1.693 to 2.247), 0.489 ns `clk_ahb`, at slow, sign-off parasitics (`make clock-tree`) | 2.277 ns `clk_core` (1.767 to 2.277), 0.493 ns `clk_ahb` |
-| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.555 ns `clk_core` (register spread 0.372 ns), 0.035 ns `clk_ahb` | 0.510 ns `clk_core`, 0.036 ns `clk_ahb` |
-| SRAM clock lead | 0.2 ns planned | 0.140 to 0.373 ns at slow | 0.146 to 0.370 ns at slow |
-| Static IR drop per rail | ≤ 3% | 0.081% (0.97 mV), sign-off `ir` | sign-off `ir` PASS (grid unchanged) |
-| Slew, capacitance, fanout | Liberty limits | none over, sign-off `electrical` | sign-off `electrical` PASS |
-| DRC, LVS, antennas | clean | sign-off `drc` (0 violations), `lvs` and `antenna` PASS; router 0 violations | sign-off `drc`, `lvs` and `antenna` PASS |
-| Outline | fixed at RTL freeze | die 2,283.36 × 1,636.74 um, unchanged; abstract read back with 164 pins | unchanged |
-| Cell count | planned 30,000 | 87,384 standard cells (1.321 mm² without fill) after routing | 92,026 standard cells (1.408 mm²) |
-| Banned cells (kit update) | none in the ECO | kept: the frozen block closes on the installed kit | 0 |
-| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 126 of 57,674 (0.22%) |
-| Power on the workload | \- | 107.7 mW (estimate from a simulation without cell delays) | 113.2 mW (same kind of estimate) |
-| `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | 57,432 on the RTL before the mend |
+| Insertion delay, both clocks | ≤ 2.7 ns at slow | 2.247 ns `clk_core` (1.693 to 2.247), 0.489 ns `clk_ahb`, at slow, sign-off parasitics (`make clock-tree`) | 2.325 ns `clk_core` (1.819 to 2.325), 0.500 ns `clk_ahb`, at slow, sign-off parasitics (`make clock-tree`) |
+| Clock skew, both clocks | ≤ 0.6 ns at slow | 0.555 ns `clk_core` (register spread 0.372 ns), 0.035 ns `clk_ahb` | 0.506 ns `clk_core` (register spread 0.406 ns, the eight moved registers included), 0.039 ns `clk_ahb` |
+| SRAM clock lead | 0.2 ns planned | 0.140 to 0.373 ns at slow | 0.166 to 0.361 ns at slow |
+| Static IR drop per rail | ≤ 3% | 0.081% (0.97 mV), sign-off `ir` | 0.08% (0.98 mV), sign-off `ir` |
+| Slew, capacitance, fanout | Liberty limits | none over, sign-off `electrical` | none over, sign-off `electrical` (19 of 19) |
+| DRC, LVS, antennas | clean | sign-off `drc` (0 violations), `lvs` and `antenna` PASS; router 0 violations | sign-off `drc` (0 violations, 60 minutes), `lvs` and `antenna` PASS; router 0 violations |
+| Outline | fixed at RTL freeze | die 2,283.36 × 1,636.74 um, unchanged; abstract read back with 164 pins | unchanged (sign-off `frozen`); abstract read back with 164 pins |
+| Cell count | planned 30,000 | 87,384 standard cells (1.321 mm² without fill) after routing | 91,437 standard cells (1.405 mm²) |
+| Banned cells (kit update) | none in the ECO | kept: the frozen block closes on the installed kit | 0 (`make check-eco-banned`) |
+| Cells changed by the ECO | ≤ 5% of the other standard cells | \- | 183 of 56,142 (0.33%): 21 removed, 162 another master, none moved (`make check-eco-frozen`) |
+| Power on the workload | \- | 107.7 mW (estimate from a simulation without cell delays) | 111.9 mW (same kind of estimate) |
+| `frame_cycles` | ≤ 58,000 | 57,432 (testbench `workload`) | 57,432 (same RTL) |
 
 ## What is closed and what is open
 
@@ -78,21 +85,22 @@ held to their transmitted bits); mutants and coverage, with each survivor's reas
 `tb/README.rst`; constraints for `func` and `shift`, with the reset assertion timed through the
 clear pins and the `ENABLE` crossing bounded; the flow from synthesis to GDS with scan, the clock
 tree, routing repair on extracted wiring and fill (run r14); the mended frozen block's sign-off
-(SIGNOFF PASS with `--record`, run r14); the project's own checks (scan shift through all eight
-chains, four-state reset with the SRAM-enable rule, clock tree and reset assertion at every corner
-and mode, floorplan and scan, feed points), each also run on a bad input by `make check-faults`;
-the frozen block's hand-off views (`make views-frozen` on run r14). Release 1.0 (run r13) closed
-the kit update's views, banned-cell count and ECO checks, and signed off its ECO with `--release`.
+(SIGNOFF PASS with `--record` and `--release`, run r14); the project's own checks (scan shift
+through all eight chains, four-state reset with the SRAM-enable rule, clock tree and reset
+assertion at every corner and mode, floorplan and scan, feed points), each also run on a bad input
+by `make check-faults`; the frozen block's hand-off views (`make views-frozen` on run r14); the
+kit-update ECO's timing repair, sign-off (`--record`) and hand-off views (`make views-eco` on run r15),
+with the one exception listed below.
 
 Open:
 
-- the kit-update ECO of the run r14 database, its sign-off and its views. Its repair stage first
-  stopped with `[ERROR EST-0104] inconsistent parasitics state` after splitting 2,906 replacements;
-  it now loads the parasitics again after the split (`eco/repair.tcl`). `make eco` then repaired on
-  estimated wiring to +0.004 ns and routed, and the first repair round read −0.816 ns (TNS −495.7 ns)
-  on the extracted routing, against −0.382 ns in release 1.0; the repair rounds did not end within
-  this session;
-- the `--release` runs of both configurations on the mended design;
+- the ECO's reset assertion: `make reset-assertion` on the ECO database fails at −0.132 ns (slow,
+  functional mode, `rst_core_n` through the clear of `u_outer_siso.window_start` into
+  `u_outer_siso.beta[9]`), while the ECO's stages time the same path at +0.110 ns. The check reads
+  the kit's Liberty, the mode constraints and sign-off's parasitics, the stages the flow's; which of
+  these makes the 0.24 ns is not yet found. Sign-off's `slack` check reports +0.035 ns on the same
+  parasitics, so it does not time this path;
+- the `--release` run of the ECO's configuration, after the check above passes;
 - `make signoff` takes longer than one working session on this machine (about 8 h 30 min in run
   r13, whose last step was started again by hand in the next session);
 - the noisy frames at 5, 3 and 1 dB fail to decode in the model and the RTL alike (bit-exact, see
@@ -139,7 +147,8 @@ placed database, the floorplan and scan check, the feed-point list against the g
 check on its bad input. On this machine it took 27.7 minutes at commit 78e36cf and 32.5 minutes at commit
 06c7be1, each on seven cores shared with a sign-off run, 25.3 minutes at commit bd714da (`.ci/run`
 from a clean clone with an empty HOME, nothing else running) and 28.3 minutes at commit a3ba578
-(the same, beside the ECO's routing on 8 threads); its aim is 20 minutes. The flow through
+(the same, beside the ECO's routing on 8 threads), and 25.6 minutes at commit b61f334 (the same,
+beside the ECO's sign-off on 6 jobs); its aim is 20 minutes. The flow through
 placement is the longer branch (about 21 minutes on 8 threads, placement 16), which the function
 checks run beside.
 
@@ -157,8 +166,9 @@ runs the whole `signoff run` on `signoff/sccc.toml` into `build/signoff/sccc` (a
 four-state reset checks, the clock-tree measurement and the reset-assertion check on the routed
 database. `eco-signoff` runs
 the ECO (`make eco`, 8 threads: replacement, repair, incremental routing, repair rounds on the
-extracted wiring, fanout repair, fill; 1 h 54 min for the rounds and fill, 62 min for the fanout
-stage, in run r11), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
+extracted wiring, useful skew, fanout repair, fill; 7 minutes for the repair on estimates and 40
+for routing in run r14, then in run r15 55 for the four repair rounds, 12 for the skew stage, 37 for the
+fanout stage and 5 for fill and reports, each from its logs), `signoff run` on `signoff/sccc_eco.toml` into `build/signoff/sccc_eco`, and the scan
 shift, clock-tree, reset-assertion, banned-cell and frozen-layout checks on the ECO database.
 
 Other targets:
