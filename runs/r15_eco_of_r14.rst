@@ -167,10 +167,15 @@ and ``make views-eco``. ``signoff run signoff/sccc_eco.toml --record`` gave **SI
      - FROZEN LAYOUT PASS: 164 pins unchanged; 183 of 56,142 base cells changed (0.33%), 21
        removed, 162 with another master, none moved
 
-The ECO's own timing gives the failing path +0.110 ns (a probe on the fanout stage's database with
-its extraction, the flow's constraints and the platform's Liberty, arcs enabled). The check reads
-the kit's Liberty, the mode constraints and sign-off's parasitics. Which of the three makes the
-0.24 ns is not found; the repair stages cannot mend a miss that they do not see. Sign-off's
+The ECO's own timing gives the failing path +0.110 ns, both on the fanout stage's extraction and on
+the final database's SPEF (probes in an ECO session: platform Liberty, the flow's constraints,
+arcs enabled). The check reads the kit's Liberty and the mode constraints, and gives −0.132 ns on
+sign-off's parasitics and again on the final database's SPEF, so the parasitics are not the cause.
+The two Liberty files differ in revision (0.1.3 in the platform, 0.1.4 in the kit) but not in any
+timing table; they differ in pin capacitance ranges and in notation. In the check the launch clock
+arrives 20 ps later and the capture clock 29 ps earlier, and each cell of the path is 1 to 3 ps
+slower, which adds up to the 0.24 ns. Whether the constraints or the capacitance ranges make it is
+not found. The repair stages cannot mend a miss that they do not see. Sign-off's
 ``slack`` check reports +0.035 ns on the same parasitics as the check, so it does not time this
 path.
 

@@ -97,8 +97,9 @@ Open:
 - the ECO's reset assertion: `make reset-assertion` on the ECO database fails at −0.132 ns (slow,
   functional mode, `rst_core_n` through the clear of `u_outer_siso.window_start` into
   `u_outer_siso.beta[9]`), while the ECO's stages time the same path at +0.110 ns. The check reads
-  the kit's Liberty, the mode constraints and sign-off's parasitics, the stages the flow's; which of
-  these makes the 0.24 ns is not yet found. Sign-off's `slack` check reports +0.035 ns on the same
+  the kit's Liberty and the mode constraints, the stages the platform's Liberty and the flow's
+  constraints; on the same parasitics the two differ by 0.24 ns, and which of these makes it is
+  not yet found (`runs/r15_eco_of_r14.rst`). Sign-off's `slack` check reports +0.035 ns on the same
   parasitics, so it does not time this path;
 - the `--release` run of the ECO's configuration, after the check above passes;
 - `make signoff` takes longer than one working session on this machine (about 8 h 30 min in run
