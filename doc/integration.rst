@@ -496,8 +496,10 @@ at slow. Every other register keeps its leaf. The ECO's final database (run r15)
 skew 0.472 ns, ``clk_ahb`` 0.491 and 0.018 ns (its own report: nominal delays, no port driver).
 The clock-tree check on sign-off's parasitics reads ``clk_core`` 1.819 to 2.325 ns at
 slow with 0.506 ns skew, against 1.693 to 2.247 ns of the frozen block, so a top level balanced to
-the frozen block should use the ECO's own timing models. The ECO's reset-assertion check fails at
-−0.132 ns (run r15), so its core reset assertion is not yet closed. ``make views-eco`` wrote its views on run r15 in 11 minutes:
+the frozen block should use the ECO's own timing models. The ECO's reset-assertion check passes with +0.110 ns at slow
+on the standard-cell Liberty that sign-off reads (run r15). The kit's newer revision of that
+Liberty times the same path at −0.132 ns, so a chip that signs off with the kit's revision should
+time the block's reset assertion again. ``make views-eco`` wrote its views on run r15 in 11 minutes:
 the abstract check (164 pins), both SDC checks (``clk_core`` setup +0.035 ns and hold +0.199 ns in
 the functional mode) and the comparison of the three timing models (162 arcs, fast at most 0.487
 of slow) pass. The abstract and the pin order are the frozen block's, while the GDS, netlist,

@@ -191,6 +191,12 @@ check fail on constraints without the arcs setting ("the clear and preset arcs a
 The worst path into the ``ENABLE`` synchronizer's data pin is the one from ``ahb_hresetn``, +2.525 ns
 at slow under its 15 ns bound (sign-off ``slack``).
 
+These figures were read with the kit's standard-cell Liberty (revision 0.1.4). The flow and sign-off
+read the platform's copy (0.1.3), and the check does too since run r15. On the same database and
+parasitics it then gives ``rst_core_n`` +0.207 ns at slow in func (to ``scan_out[3]``) and +3.114 ns
+at fast, ``ahb_hresetn`` +2.527 and +3.403 ns, hold +0.585 ns or more, and the latest clear 1.508 ns
+ahead at slow.
+
 Kit-update ECO
 --------------
 

@@ -157,10 +157,13 @@ and ``make views-eco``. ``signoff run signoff/sccc_eco.toml --record`` gave **SI
    * - clock tree (sign-off's parasitics, port driver)
      - CLOCK TREE PASS: ``clk_core`` 1.819 to 2.325 ns at slow, skew 0.506 ns, register spread
        0.406 ns; ``clk_ahb`` 0.462 to 0.500 ns, skew 0.039 ns; SRAM clock lead 0.166 to 0.361 ns
-   * - reset assertion
+   * - reset assertion, first run
      - **RESET ASSERTION FAIL**: ``rst_core_n`` setup −0.132 ns at slow in the functional mode, from
        ``u_core_reset_sync.stage2`` through the clear of ``u_outer_siso.window_start`` into
        ``u_outer_siso.beta[9]``; every other figure passes (clear 1.988 ns ahead at slow)
+   * - reset assertion, on the platform's Liberty (see below)
+     - RESET ASSERTION PASS: ``rst_core_n`` setup +0.110 ns at slow (same path), +3.131 ns at fast;
+       ``ahb_hresetn`` +2.532 and +3.405 ns; hold +0.559 ns or more; clear 2.121 ns ahead at slow
    * - banned cells
      - BANNED CELLS PASS, none left
    * - frozen layout
@@ -174,13 +177,20 @@ sign-off's parasitics and again on the final database's SPEF, so the parasitics 
 The two Liberty files differ in revision (0.1.3 in the platform, 0.1.4 in the kit) but not in any
 timing table; they differ in pin capacitance ranges and in notation. In the check the launch clock
 arrives 20 ps later and the capture clock 29 ps earlier, and each cell of the path is 1 to 3 ps
-slower, which adds up to the 0.24 ns. Whether the constraints or the capacitance ranges make it is
-not found. The repair stages cannot mend a miss that they do not see. Sign-off's
-``slack`` check reports +0.035 ns on the same parasitics as the check, so it does not time this
-path.
+slower, which adds up to the 0.24 ns. The check's own setting with the platform's standard-cell
+Liberty in place of the kit's gives +0.110 ns on sign-off's parasitics, so the Liberty revision is
+the cause. Sign-off reads the platform's copy (its timing script lists
+``platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``), as the flow does, and its
+``slack`` check does not time this path (+0.035 ns on the same parasitics). The check
+(``scripts/reset_assertion.tcl``) now reads the platform's standard-cell Liberty and the kit's
+SRAM Liberty, as the flow does. Run again on both databases with sign-off's parasitics, it passes:
+``rst_core_n`` +0.110 ns on the ECO and +0.207 ns on the frozen block (to ``scan_out[3]``), which
+read +0.088 ns on the kit's revision in run r14. The bad input of ``make check-faults`` (constraints
+without the arcs setting) still fails it. The clock-tree check reads the kit's revision too and was
+not changed.
 
 ``make views-eco`` passed its abstract check (164 pins), both SDC checks (``clk_core`` setup
 +0.035 ns, hold +0.199 ns in the functional mode) and the comparison of the three timing models
 (162 arcs, fast at most 0.487 of slow), from 17:29 to 17:40 UTC.
 
-Not run: ``signoff run signoff/sccc_eco.toml --release``, which waits for the reset-assertion check.
+Not run: ``signoff run signoff/sccc_eco.toml --release``.

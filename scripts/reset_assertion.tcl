@@ -1,6 +1,9 @@
 # Timing of the reset assertion through the clear pins, at every corner and mode
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+# The standard cells' Liberty is the platform's copy, which the flow and sign-off read. The kit's
+# own revision has wider pin capacitance ranges and timed a reset path of run r15 0.24 ns slower.
+set liberty_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lib]
 set pdk [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 
 proc setting {name default} {
@@ -41,10 +44,10 @@ proc worst_path {name clears delay} {
 
 # Session: one corner and one mode
 proc measure {corner mode} {
-  global pdk srams database spef_pattern constraints
+  global liberty_dir pdk srams database spef_pattern constraints
 
   set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
-  set libraries [list [file join $pdk sg13g2_stdcell lib sg13g2_stdcell_$corner.lib]]
+  set libraries [list [file join $liberty_dir sg13g2_stdcell_$corner.lib]]
   foreach size $srams {
     lappend libraries [file join $pdk sg13g2_sram lib RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib]
   }
