@@ -150,7 +150,7 @@ clocks and is not a figure of merit. Area is standard-cell area without the macr
    * - :doc:`r15_eco_of_r14`
      - e89ba83 to b61f334
      - kit-update ECO of r14: repair rounds with chain removal and weak-driver buffers, useful skew
-       on 8 registers, fanout stage, ECO to GDS; ECO sign-off with ``--record``: SIGNOFF PASS; own
+       on 8 registers, fanout stage, ECO to GDS; ECO sign-off with ``--record`` and ``--release``: SIGNOFF PASS; own
        checks and views pass, the reset-assertion check after it reads the platform's Liberty
      - +0.035 (updated kit)
      - 0

@@ -193,4 +193,6 @@ not changed.
 +0.035 ns, hold +0.199 ns in the functional mode) and the comparison of the three timing models
 (162 arcs, fast at most 0.487 of slow), from 17:29 to 17:40 UTC.
 
-Not run: ``signoff run signoff/sccc_eco.toml --release``.
+``signoff run signoff/sccc_eco.toml --release -j 12`` ran from 18:21 to 18:48 UTC on the same
+build, alone on the machine, and gave **SIGNOFF PASS sccc_eco: 31 passed; not applicable: rebuilt,
+levels, faults**; its ``record`` check compared the 20 recorded figures.

@@ -40,7 +40,8 @@ gave **SIGNOFF PASS** (30 checks), and its own checks pass: scan shift, clock tr
 assertion, banned cells and frozen layout, and the hand-off views with their checks. The
 reset-assertion check first read the kit's newer standard-cell Liberty (revision 0.1.4) and failed
 on the ECO at −0.132 ns; it now reads the platform's copy (0.1.3), which the flow and sign-off read,
-and gives +0.110 ns. The ECO's `--release` run is not yet run.
+and gives +0.110 ns. `signoff run signoff/sccc_eco.toml --release` then gave **SIGNOFF PASS** (31 checks, the recorded
+figures compared), so both designs of the mended block are signed off.
 
 **RTL freeze.** The RTL was frozen after the first full pass to GDS, with a cell area of 0.974 mm²
 (68,837 cells without ABC buffers, 8,451 flops) and 1.911 mm² at the start of placement with tie
@@ -52,12 +53,13 @@ one: the testbench's clean frames at 127 and 90 LSB failed.
 ## Targets and measured results
 
 Frozen block: run r14, commit 3b8f860, installed kit, mended RTL and constraints. ECO: run r15,
-commits e89ba83 to b61f334, on the r14 database with the updated kit. `runs/index.rst` lists every
+commits e89ba83 to b61f334, on the r14 database with the updated kit. The reset-assertion
+figures of both columns are from the check as of commit e37d2d3. `runs/index.rst` lists every
 run.
 
 | Target | Specification | Frozen block (r14) | ECO (r15) |
 |---|---|---|---|
-| Sign-off verdict, `signoff run` | SIGNOFF PASS | **SIGNOFF PASS** with `--record` (29 checks) and with `--release` (30 checks) | **SIGNOFF PASS** with `--record` (30 checks); `--release` not yet run |
+| Sign-off verdict, `signoff run` | SIGNOFF PASS | **SIGNOFF PASS** with `--record` (29 checks) and with `--release` (30 checks) | **SIGNOFF PASS** with `--record` (30 checks) and with `--release` (31 checks) |
 | `clk_core` period, setup uncertainty | 8.62 ns, 0.26 ns | setup slack +0.060 ns at slow, both modes, reset assertion included | +0.035 ns at slow (updated rules; ECO report and the views' SDC check), sign-off `slack` (+0.034973 ns) |
 | `clk_ahb` period, setup uncertainty | 20 ns, 0.6 ns | +4.682 ns at slow | +4.746 ns (views' SDC check, functional mode) |
 | Hold, uncertainty 0.05 ns | slack ≥ 0 at slow and fast | +0.179 ns slow, +0.077 ns fast (sign-off `slack`) | +0.199 ns slow, +0.058 ns fast (sign-off `slack`, ECO report) |
@@ -90,12 +92,11 @@ tree, routing repair on extracted wiring and fill (run r14); the mended frozen b
 through all eight chains, four-state reset with the SRAM-enable rule, clock tree and reset
 assertion at every corner and mode, floorplan and scan, feed points), each also run on a bad input
 by `make check-faults`; the frozen block's hand-off views (`make views-frozen` on run r14); the
-kit-update ECO of the r14 database, its sign-off with `--record`, its own checks and its hand-off
+kit-update ECO of the r14 database, its sign-off with `--record` and `--release`, its own checks and its hand-off
 views (`make views-eco`, run r15).
 
 Open:
 
-- the `--release` run of the ECO's configuration;
 - the kit's standard-cell Liberty (revision 0.1.4) differs from the platform's copy (0.1.3), which
   the flow, sign-off and the own checks read, in pin capacitance ranges and notation, though not in
   any timing table. Under the kit's revision the ECO's worst reset-assertion path reads −0.132 ns
